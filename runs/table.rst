@@ -25,5 +25,5 @@ Run    Stage reached   Setup (SS)   TNS     Hold      Global route  Markers  Are
 6 ECO  GDS             +31.7 ps     0       +8.9 ps   n/a           0        52.5%    Second sign-off, scan enable tree
 7      GDS             +3.5 ps      0       +6.3 ps   409           0        52.5%    Second sign-off
 7 ECO  GDS             +3.7 ps      0       +9.7 ps   n/a           0        52.5%    Second sign-off, tree resized
-7 ECO  GDS             +3.9 ps      0       +9.7 ps   n/a           0        52.5%    Second sign-off, trunks split
+7 ECO  GDS             +3.9 ps      0       +9.7 ps   n/a           0        52.5%    Third sign-off, trunks split
 =====  ==============  ===========  ======  ========  ============  =======  =======  =================================
