@@ -228,13 +228,17 @@ clean:
 CI_DIR := $(BUILD)/ci
 CI_FUNCTION ?= lock,design,bench,mutants,coverage
 
-.PHONY: ci ci-function place-checks layout-check model-test script-tests
+.PHONY: ci ci-function place-checks layout-check model-test survivor-proofs script-tests
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION) -j $(THREADS) --out $(CI_DIR)/function
 
 model-test:
 	$(PYTHON) model/test_order_encoder.py
+
+# Proofs that no port shows the mutants that survive the bench
+survivor-proofs:
+	$(PYTHON) scripts/survivors.py prove --out $(BUILD)/formal
 
 place-checks: $(PNR_DIR)/6_place.odb flow/place_checks.tcl scripts/place_gate.py
 	mkdir -p $(CI_DIR)
@@ -252,9 +256,9 @@ script-tests: $(PNR_DIR)/6_place.odb $(PLACED_NETLIST)
 	$(PYTHON) tests/test_layout_check.py
 	$(PYTHON) tests/test_equiv_placed.py
 
-ci: kit test model-test ci-function place place-checks layout-check equiv equiv-placed script-tests
+ci: kit test model-test survivor-proofs ci-function place place-checks layout-check equiv equiv-placed script-tests
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/6_place.def -j $(THREADS) --out $(CI_DIR)/early
-	@echo "ci: 11 passed, 0 failed"
+	@echo "ci: 12 passed, 0 failed"
 
 # ---------------------------------------------------------------------------
 # Design-for-test checks in the simulator, run by signoff-checks ahead of sign-off. scan-sim shifts through

@@ -1,0 +1,127 @@
+#!/usr/bin/env python3
+"""Surviving mutants: mutated RTL and their proofs"""
+
+import argparse
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+
+# Each mutant as sign-off drew it: the file, the line, the text there and its replacement.
+# Sign-off mutates lane 1 alone; these copies mutate both lanes, which the lanes' independence makes
+# the stricter test.
+MUTANTS = {
+    "value_byte": {
+        "file": "rtl/assembly.sv",
+        "line": 73,
+        "old": "3'(d) + pass_offset[d][2:0]",
+        "new": "3'(d) + (d == 30 ? {1'b0, pass_offset[d][1:0]} : pass_offset[d][2:0])",
+        "what": "bit 2 of destination byte 30's offset stuck at 0 in the value byte sum",
+    },
+    "end_bytes": {
+        "file": "rtl/byte_aligner.sv",
+        "line": 86,
+        "old": "~(32'hffff_ffff << place_offset)",
+        "new": "~(32'hffff_fffb << place_offset)",
+        "what": "bit 2 of the end mask constant inverted",
+    },
+    "produce": {
+        "file": "rtl/byte_aligner.sv",
+        "line": 99,
+        "old": "if (produce) begin",
+        "new": "if (1'b1) begin",
+        "what": "the output register load condition held true",
+    },
+}
+
+PROOFS = [
+    ("value_byte", "tests/formal/value_byte_offset.sby"),
+    ("end_bytes", "tests/formal/aligner_end_bytes.sby"),
+    ("produce", "tests/formal/aligner_produce.sby"),
+]
+
+
+def mutated_text(name, rename=None):
+    mutant = MUTANTS[name]
+    lines = (ROOT / mutant["file"]).read_text().splitlines(keepends=True)
+    index = mutant["line"] - 1
+    if lines[index].count(mutant["old"]) != 1:
+        raise SystemExit(f"survivors: {mutant['file']} line {mutant['line']} no longer holds {mutant['old']!r}")
+    lines[index] = lines[index].replace(mutant["old"], mutant["new"])
+    text = "".join(lines)
+    if rename:
+        module = Path(mutant["file"]).stem
+        text = text.replace(f"module {module} (", f"module {rename} (", 1)
+    return text
+
+
+def write_rtl(name, out):
+    # Copy the RTL and the macro models, then apply the mutation
+    out.mkdir(parents=True, exist_ok=True)
+    for folder in ("rtl", "models"):
+        shutil.copytree(ROOT / folder, out / folder, dirs_exist_ok=True)
+    mutant = MUTANTS[name]
+    (out / mutant["file"]).write_text(mutated_text(name))
+    print(f"survivors: {out} holds the RTL with {name} ({mutant['file']}:{mutant['line']}, {mutant['what']})")
+
+
+def prove(out, names):
+    out.mkdir(parents=True, exist_ok=True)
+    failed = []
+    for name, job in PROOFS:
+        if names and name not in names:
+            continue
+
+        # Put the mutated unit beside the job under its own module name
+        mutant = MUTANTS[name]
+        module = Path(mutant["file"]).stem
+        (out / f"{module}_{name}.sv").write_text(mutated_text(name, rename=f"{module}_{name}"))
+
+        # Resolve the job's files: the RTL from the checkout, the mutated unit from this folder
+        text = (ROOT / job).read_text()
+        text = text.replace("../../", f"{ROOT}/").replace("MUTANTS/", f"{out}/")
+        text = "\n".join(f"{ROOT / Path(job).parent / line}" if line.endswith(".sv") and "/" not in line else line
+                         for line in text.splitlines()) + "\n"
+        local_job = out / Path(job).name
+        local_job.write_text(text)
+
+        print(f"survivors: proving {name} ({job})", flush=True)
+        command = ["sby", "-f", "--prefix", str(out / Path(job).stem), str(local_job)]
+        result = subprocess.run(command, cwd=out, capture_output=True, text=True)
+        (out / f"{Path(job).stem}.log").write_text(result.stdout + result.stderr)
+        done = [line for line in result.stdout.splitlines() if "] DONE (" in line]
+        for line in done:
+            print(f"  {line.split(' ', 2)[-1]}")
+        if result.returncode != 0 or not done or not all("DONE (PASS" in line for line in done):
+            failed.append(name)
+            print(f"survivors: {name} FAIL (exit {result.returncode}, log {out / Path(job).stem}.log)")
+        else:
+            print(f"survivors: {name} PASS")
+    ran = len([n for n, _ in PROOFS if not names or n in names])
+    print(f"{ran - len(failed)} passed, {len(failed)} failed")
+    return 1 if failed else 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="command", required=True)
+    rtl = commands.add_parser("rtl", help="write a copy of the RTL with one mutant applied")
+    rtl.add_argument("--mutant", required=True, choices=sorted(MUTANTS))
+    rtl.add_argument("--out", required=True, type=Path)
+    proofs = commands.add_parser("prove", help="prove that no port shows the mutants")
+    proofs.add_argument("--out", required=True, type=Path)
+    proofs.add_argument("names", nargs="*", help=f"mutants to prove, of {', '.join(MUTANTS)}; all when none")
+    args = parser.parse_args()
+    if args.command == "prove" and set(args.names) - set(MUTANTS):
+        parser.error(f"unknown mutant: {' '.join(sorted(set(args.names) - set(MUTANTS)))}")
+
+    if args.command == "rtl":
+        write_rtl(args.mutant, args.out.resolve())
+        return 0
+    return prove(args.out.resolve(), args.names)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
