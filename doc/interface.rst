@@ -40,7 +40,8 @@ rising edge at which ``eg_tvalid[l]`` and ``eg_tready[l]`` are both high.
 message is never split by idle cycles from the block. Between messages it
 may stay high (the next message follows at once) or fall. ``eg_tdata``,
 ``eg_tkeep`` and ``eg_tlast`` are stable while ``eg_tvalid`` is high and
-``eg_tready`` is low. ``eg_tready`` may change in any cycle.
+``eg_tready`` is low. ``eg_tready`` may change in any cycle. A byte whose
+``eg_tkeep`` bit is low carries no message data, and its value is undefined.
 
 Where requests meet
 -------------------
