@@ -1,0 +1,95 @@
+Mutant survivors
+================
+
+Sign-off's mutant run leaves three mutants alive, all in lane 1 and all
+within its bars. For each one the consumers of the changed signal were
+followed to the ports. None of the three can be seen in port behaviour that
+the specification defines, so the bench gets no new case for them. Each one
+is instead proved invisible on its unit by ``make survivor-proofs``
+(``scripts/survivors.py`` with the jobs in ``tests/formal``), which CI runs.
+Each mutated RTL was also run through all nine bench runs in Verilator, and
+every run passed, as it does on the real RTL.
+
+Survivors
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 36 30
+
+   * - Mutant
+     - Change
+     - Why no legal test can see it
+     - Proof
+   * - 3
+     - ``rtl/assembly.sv`` line 73: bit 2 of ``pass_offset[30]`` stuck at
+       0 in the value byte sum of destination byte 30 (bit 152 is element
+       30, bit 2).
+     - The value byte is read only when byte 30 takes a sequence number or
+       timestamp. Its offset is then ``0 - dst[4:0]``, and template rules 2
+       and 5 (``len`` = 8, ``dst[4:0] + len <= 32``) leave ``dst[4:0]`` at
+       23 or 24, which gives 9 or 8. Bit 2 is 0 in both. The template check
+       refuses every other row, so the mutant is unreachable from any input.
+     - ``value_byte_offset``: on the select stage, every used slot held to
+       the check's slot rules, byte 30 in sequence or timestamp mode never
+       has offset bit 2 set (k-induction). Both modes are reached, and
+       without the rules the bit is set at once.
+   * - 16
+     - ``rtl/byte_aligner.sv`` line 86: bit 2 of ``32'hffff_ffff`` inverted
+       in ``end_bytes``.
+     - For an end offset ``o`` of 1 to 29, the flush mask gains byte
+       ``o + 2``. The flush writes the message's last beat at ``o``, the
+       message length modulo 32, so that byte lies past the last valid
+       byte, where ``eg_tkeep`` is low. Its value is undefined (interface
+       guide, Egress streams), and the mutant only writes a 0 there in
+       place of what the buffer held.
+     - ``aligner_end_bytes``: the aligner against its mutated copy. Valid,
+       final, index and data agree, and the masks differ only in bytes at or
+       above the end offset of a final beat (k-induction). A final beat
+       whose masks differ is reached.
+   * - 111
+     - ``rtl/byte_aligner.sv`` line 99: ``produce`` held true as the load
+       condition of ``out_index_q``, ``out_data_q`` and ``out_mask_q``.
+     - Those registers then load in idle cycles too. Every cycle with
+       ``beat_valid`` high follows a ``produce``, where both versions load
+       the same values. With ``beat_valid`` low the egress writer drives
+       ``wr_valid`` low, so only the egress buffer's address, data and mask
+       pins move while its write enable is low. ``wr_ready`` follows
+       ``wr_index``, but the writer reads it only while it collects or
+       starts a drain, when ``wr_index`` does not come from the aligner.
+     - ``aligner_produce``: the aligner against its mutated copy. Valid and
+       final agree, and index, data and mask agree whenever ``beat_valid``
+       is high (k-induction). Outputs that differ while ``beat_valid`` is
+       low are reached.
+
+Runs
+----
+
+``python3 scripts/survivors.py rtl --mutant NAME --out DIR`` wrote each
+mutated copy of the RTL. The copies change both lanes, which is the stricter
+test because the lanes share no data path past the ingress. Each was built in Verilator as
+sign-off builds the bench and run with every plusargs entry of the design
+file.
+
+============================  ==========================  ===================
+RTL                           Bench runs                  Proof
+============================  ==========================  ===================
+as written                    9 passed, 0 failed
+mutant 3 (``value_byte``)     9 passed, 0 failed          pass, k-induction
+mutant 16 (``end_bytes``)     9 passed, 0 failed          pass, k-induction
+mutant 111 (``produce``)      9 passed, 0 failed          pass, k-induction
+============================  ==========================  ===================
+
+A check of the end-mask job with the whole mask compared fails at its first
+final beat, so the proof does see the mask.
+
+``signoff run signoff/order_encoder.toml --only bench,mutants -j 4`` on the
+same sources gave::
+
+    PASS  bench        13 of 13 items passed, 27 s
+    PASS  mutants      2 of 2 items passed, 561 s
+    all      93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
+    control  95 % (at least 70), 19 of 20 caught (1 others proved equivalent, 1 set aside)
+
+The same three mutants survive there. Sign-off does not decide them on the
+whole block, so they stay on record as proved unseen rather than killed.
