@@ -67,9 +67,9 @@ Runs
 
 ``python3 scripts/survivors.py rtl --mutant NAME --out DIR`` wrote each
 mutated copy of the RTL. The copies change both lanes, which is the stricter
-test because the lanes share no data path past the ingress. Each was built in Verilator as
-sign-off builds the bench and run with every plusargs entry of the design
-file.
+test because the lanes share no data path past the ingress. Each was built
+in Verilator as sign-off builds the bench and run with every plusargs entry
+of the design file.
 
 ============================  ==========================  ===================
 RTL                           Bench runs                  Proof
