@@ -39,6 +39,7 @@ check-kit: $(KIT_DIR)/manifest.json
 test:
 	$(PYTHON) tests/test_check_staging.py
 	$(PYTHON) tests/test_cell_report.py
+	$(PYTHON) tests/test_survivors.py
 
 # Synthesis
 synth: $(NETLIST)

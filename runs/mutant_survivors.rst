@@ -80,8 +80,10 @@ mutant 16 (``end_bytes``)     9 passed, 0 failed          pass, k-induction
 mutant 111 (``produce``)      9 passed, 0 failed          pass, k-induction
 ============================  ==========================  ===================
 
-A check of the end-mask job with the whole mask compared fails at its first
-final beat, so the proof does see the mask.
+The proofs are seen to fail on bad inputs (``tests/test_survivors.py``, in
+``make test``): the end-mask job with the whole mask compared fails at its
+first final beat, so the proof does see the mask, and the offset job with the
+template check's slot rules dropped fails at once.
 
 ``signoff run signoff/order_encoder.toml --only bench,mutants -j 4`` on the
 same sources gave::

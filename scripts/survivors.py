@@ -67,7 +67,7 @@ def write_rtl(name, out):
     print(f"survivors: {out} holds the RTL with {name} ({mutant['file']}:{mutant['line']}, {mutant['what']})")
 
 
-def prove(out, names):
+def prove(out, names, edits=()):
     out.mkdir(parents=True, exist_ok=True)
     failed = []
     for name, job in PROOFS:
@@ -81,6 +81,9 @@ def prove(out, names):
 
         # Resolve the job's files: the RTL from the checkout, the mutated unit from this folder
         text = (ROOT / job).read_text()
+        for before, after in edits:
+            if before in text:
+                text = text.replace(before, after)
         text = text.replace("../../", f"{ROOT}/").replace("MUTANTS/", f"{out}/")
         text = "\n".join(f"{ROOT / Path(job).parent / line}" if line.endswith(".sv") and "/" not in line else line
                          for line in text.splitlines()) + "\n"

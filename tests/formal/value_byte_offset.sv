@@ -1,7 +1,8 @@
 // Value byte offset of destination byte 30
 
 module value_byte_offset #(
-  parameter bit LEGAL = 1
+  parameter bit LEGAL = 1,
+  parameter bit ASSERT_ALWAYS = 0
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -107,7 +108,7 @@ module value_byte_offset #(
   assign inserted = byte_mode[30] == MODE_SEQUENCE || byte_mode[30] == MODE_TIMESTAMP;
 
   always_comb begin
-    if (loaded_q && LEGAL) begin
+    if (loaded_q && (LEGAL || ASSERT_ALWAYS)) begin
       assert (!inserted || !byte_offset[30][2]);
     end
     if (loaded_q && LEGAL) begin
