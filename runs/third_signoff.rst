@@ -44,7 +44,18 @@ What the run did not judge
 The DRC deck ran on 137 of the die's 682 windows, which sign-off draws by its
 seed, so about a fifth of the die was checked against the full deck. The
 139,228 markers found there lie in 16 rules that stock blocks break too, and
-are not judged. The SRAM macros have no layout, so DRC and LVS take them as
+are not judged. Three more draws of the drc check alone on the same GDS
+(``signoff run --only drc --seed N`` for N of 2, 3 and 4, 23 to 33 minutes
+each) passed too::
+
+    seed 2  PASS  drc  3 of 3 items passed, 139734 markers in 15 stock-block rules
+    seed 3  PASS  drc  3 of 3 items passed, 138949 markers in 15 stock-block rules
+    seed 4  PASS  drc  3 of 3 items passed, 137832 markers in 15 stock-block rules
+
+Each draw ran on 137 windows. The draws may overlap, and the command does not
+say which windows it drew, so the share of the die that the four draws
+covered together is not known. It is at least a fifth and at most 548 of the
+682 windows. The SRAM macros have no layout, so DRC and LVS take them as
 their LEF pins, and timing, power and IR drop through them rest on their
 typical-only views (estimates). Sign-off's mutant run left the same three
 survivors as before (``rtl/assembly.sv`` line 73, ``rtl/byte_aligner.sv``
