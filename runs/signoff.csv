@@ -3,16 +3,17 @@ order_encoder,bench_cycles,1502
 order_encoder,bench_group_header_latency_cycles,5
 order_encoder,bench_lane_cycles_per_message,8
 order_encoder,bench_ungrouped_latency_cycles,9
-order_encoder,cell_area_um2,24233.3
+order_encoder,cell_area_um2,23750.4
 order_encoder,core_area_um2,65505
 order_encoder,die_area_um2,66631.3
+order_encoder,die_aspect_ratio,1.4
 order_encoder,excepted_endpoints,284
 order_encoder,exceptions,14
-order_encoder,hold_slack_ns,0.009074
+order_encoder,hold_slack_ns,0.009534
 order_encoder,max_delays_ns,12.28
 order_encoder,period_ns,1
-order_encoder,power_mw,176.854
-order_encoder,setup_slack_ns,0.009399
+order_encoder,power_mw,175.835
+order_encoder,setup_slack_ns,0.052004
 order_encoder,synth_cells,126835
 order_encoder,timed_endpoints,128936
-order_encoder,wire_length_um,1.33443e+06
+order_encoder,wire_length_um,1.29891e+06
