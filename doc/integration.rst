@@ -39,8 +39,8 @@ straps on M5 and M6 and the M8 and M9 mesh do cross it, and signal wires may
 cross it on M5 to M7. Your monitor and its wiring must therefore stay on M1
 to M4. The keep-out touches the west and south edges of the outline, so you
 can reach it from outside the block on those layers. ``make final-checks``
-found no cell, macro or M1 to M4 shape in it on the layout of the fourth
-sign-off (commit ``951391d``).
+found no cell, macro or M1 to M4 shape in it on the layout of the sixth
+sign-off (commit ``a49a2fc``, final DEF sha256 ``041e21a9``).
 
 Orientation and abutment
 ------------------------
@@ -182,8 +182,8 @@ Static drop at the first       16 um pads 50 um apart on each       66 mW of log
 full-size floorplan, before    rail, fed at the M9 strap nodes      activity of 0.2, plus the    1.24% (VSS),
 the egress stacks              under each pad                       macros' stated power         4.74 mV and
 (``make ir-estimate``)                                                                           8.68 mV
-Fourth sign-off, layout of     every M9 strap along its whole       175.8 mW, simulated          0.40% (VDD),
-commit ``951391d``             length                               workload at TT               0.39% (VSS),
+Sixth sign-off, layout of      every M9 strap along its whole       175.8 mW, simulated          0.40% (VDD),
+commit ``a49a2fc``             length                               workload at TT               0.39% (VSS),
                                                                                                  2.82 mV and
                                                                                                  2.75 mV
 =============================  ===================================  ===========================  =============
@@ -198,10 +198,8 @@ estimate was not repeated on the floorplan with the egress banks in two
 stacks. The macros drew 3 mW for each ``fakeram_256x64`` and 2 mW for each
 128x64 macro, on top of their Liberty power (estimates).
 
-The fourth sign-off's worst pins are a session table macro of lane 0 (VDD)
-and a descriptor store macro of lane 1 (VSS). The scan enable ECO that
-followed changed only that tree's leaf buffers, and no drop analysis has
-been run on its layout. The sign-off figure assumes an ideal supply at every
+The sixth sign-off's worst pins are a session table macro of lane 0 (VDD)
+and a descriptor store macro of lane 1 (VSS). The sign-off figure assumes an ideal supply at every
 M9 strap, so the drop of your grid and bumps down to those straps adds to
 it, and the 2% limit must be shared between the two. Your bumps should be no
 farther apart than 50 um on each rail over the block. A coarser bump grid
@@ -244,21 +242,20 @@ earliest and the latest of them. Each pin's delay is taken midway between
 its early and late arrival, without the derate. The sinks are the flops
 (30,319 on ``core_clk``, 786 on ``mac_clk``) and the macro clock pins (24
 and 8). The mean is over all those pins, and the last column gives the skew
-over the flops alone. The figures are from ``make clock-check`` in the fourth
-sign-off, on the layout of commit ``951391d`` with sign-off's parasitics of
-that layout. The scan enable ECO that followed left every clock buffer of
-that layout in place.
+over the flops alone. The figures are from ``make clock-check`` in the sixth
+sign-off, on the layout of commit ``a49a2fc`` (final DEF sha256
+``041e21a9``) with sign-off's parasitics of that layout.
 
 =========  ======  =========  ==========  =========  =========  ===========
 Clock      Corner  Min (ps)   Mean (ps)   Max (ps)   Skew (ps)  Skew, flops
                                                                 (ps)
 =========  ======  =========  ==========  =========  =========  ===========
-core_clk   SS      317.2      328.5       373.2      56.0       29.6
-core_clk   TT      239.7      250.0       282.2      42.5       27.6
-core_clk   FF      195.4      205.8       230.0      34.6       26.9
-mac_clk    SS      137.2      141.5       193.4      56.2       14.7
-mac_clk    TT      102.9      106.0       142.9      40.0       9.2
-mac_clk    FF      83.3       86.2        115.5      32.2       8.9
+core_clk   SS      317.1      328.6       374.7      57.6       29.7
+core_clk   TT      239.7      250.0       283.5      43.9       27.7
+core_clk   FF      195.4      205.8       231.2      35.7       27.0
+mac_clk    SS      137.1      141.1       191.7      54.6       13.1
+mac_clk    TT      102.8      105.6       141.6      38.8       8.8
+mac_clk    FF      83.2       85.9        115.4      32.2       8.8
 =========  ======  =========  ==========  =========  =========  ===========
 
 At every corner the latest sink of each clock is the clock pin of a macro
@@ -275,9 +272,9 @@ no logic between the port and its flop, except ``eg_tready``, which steers
 the egress output register in the same cycle. Each budget is the share of
 the clock period that lies outside the block. It is counted from the mean
 arrival of the clock edge at the block's registers, not from the clock port.
-At SS the mean arrival of ``core_clk`` is 328.5 ps (fourth sign-off, table
+At SS the mean arrival of ``core_clk`` is 328.6 ps (sixth sign-off, table
 above), so data on a command input with its 450 ps budget must reach the
-port within 778.5 ps of the edge at the ``core_clk`` port.
+port within 778.6 ps of the edge at the ``core_clk`` port.
 
 =========================================  =====  ========  ==========  ==========
 Ports                                      Dir    Clock     Max (ps)    Min (ps)
@@ -431,8 +428,8 @@ Scan
 Every flop except the four reset synchronizer flops is on a scan chain, and
 no chain mixes the clocks. The chains are numbered from west to east, every
 ``core_clk`` chain ahead of the ``mac_clk`` chains. The figures are from the
-stitch of the layout of commit ``8b39eb1``, whose chains equal those of the
-fourth sign-off's layout.
+stitch of the layout of commit ``8b39eb1``, which the sixth sign-off
+rebuilt exactly from an empty build (final DEF sha256 ``041e21a9``).
 
 ========  ========  ==================================  ======
 Chains    Clock     Flops a chain                       Flops
@@ -459,8 +456,8 @@ instance name, in shift order from ``scan_in``. The chains are stitched
 again with every layout, so use only the file of the layout whose netlist
 you have.
 
-In the fourth sign-off, ``make scan-sim`` shifted all 42 chains (31,101
-flops) through on the final netlist of the layout of commit ``951391d``, in
+In the sixth sign-off, ``make scan-sim`` shifted all 42 chains (31,101
+flops) through on the final netlist of the layout of commit ``a49a2fc``, in
 the simulator, and checked each chain's length and order against the file.
 Capture was not simulated and no pattern set or fault coverage exists. No
 mode times a change of ``scan_en`` or ``test_mode``, because each mode holds
@@ -622,23 +619,20 @@ comparison has not been repeated on the current layout.
 What was not run
 ----------------
 
-The last whole sign-off (the run record Fourth sign-off, from an empty build
-at commit ``951391d``) failed on its electrical check alone. Slews on 57 pins
-of three scan enable leaf nets were over the limit at SS (worst 0.4095 ns
-against 0.32 ns). The ECO now strengthens those leaves, and sign-off's
-electrical check alone passes on the new layout (commit ``8b39eb1``, worst
-0.252 ns). No whole run on that layout has passed yet, so the block is not
-signed off in full. These points stay open or were not checked:
+The last whole sign-off (the run record Sixth sign-off, from an empty build
+at commit ``a49a2fc``) gave SIGNOFF PASS with nothing pending, on the layout
+that these views come from (final DEF sha256 ``041e21a9``). These points
+stay open or were not checked:
 
 * The east egress stack's read data still run round the macro to the
   ``mac_clk`` output registers, which the placement puts east of the stack.
-  The macro check passed on all 22 macros in the fourth sign-off.
+  The macro check passed on all 22 macros in the sixth sign-off.
 * Sign-off ran the full DRC deck on 137 of the die's 682 windows, drawn by
   its seed, so part of the die may never have been checked against the deck.
 * The macros have no layout, so DRC and LVS saw them only as their LEF pins.
 * The drop was not analysed at the chip's real bumps, nor at the workload's
   power with a bump model. Sign-off does not judge current density.
-* Hold at FF has under 10 ps of margin (+9.9 ps in the fourth sign-off).
+* Hold at FF has under 10 ps of margin (+9.5 ps in the sixth sign-off).
   Timing across the block's ports with the chip's own paths is left to you.
 * Capture in scan mode, pattern generation and fault coverage were not run.
 * No chip-level run has read the hand-off views yet.

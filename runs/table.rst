@@ -8,7 +8,10 @@ tracks (no run was short of real tracks). Markers are the router's. Area is
 the use of the core after routing, cells, taps and macros together. From run 4
 on, and in the ECO rows, hold covers the shift mode as well; run 3's row does
 not, and sign-off found it 21 ps short there. Run 10 was stopped after the
-clock tree, so its row gives that stage's placement estimates.
+clock tree, so its row gives that stage's placement estimates. The second
+11 ECO row is the ECO with the spread scan enable leaves strengthened, whose
+layout the fifth and sixth sign-offs rebuilt from empty folders; the sixth
+gave SIGNOFF PASS.
 
 =====  ==============  ===========  ======  ========  ============  =======  =======  =================================
 Run    Stage reached   Setup (SS)   TNS     Hold      Global route  Markers  Area     Record
@@ -34,4 +37,5 @@ Run    Stage reached   Setup (SS)   TNS     Hold      Global route  Markers  Are
 10     clock tree      -13.0 ps     -26     +10.0 ps  n/a           n/a      n/a      Clock-path slew, stopped
 11     GDS             +57.3 ps     0       +4.6 ps   84            0        51.7%    Clock-path slew
 11 ECO GDS             +56.5 ps     0       +10.0 ps  n/a           0        51.7%    Fourth sign-off, empty build
+11 ECO GDS             +56.8 ps     0       +10.0 ps  n/a           0        51.7%    Sixth sign-off, scan enable leaves
 =====  ==============  ===========  ======  ========  ============  =======  =======  =================================
