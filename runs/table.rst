@@ -10,8 +10,8 @@ on, and in the ECO rows, hold covers the shift mode as well; run 3's row does
 not, and sign-off found it 21 ps short there. Run 10 was stopped after the
 clock tree, so its row gives that stage's placement estimates. The second
 11 ECO row is the ECO with the spread scan enable leaves strengthened, whose
-layout the fifth and sixth sign-offs rebuilt from empty folders; the sixth
-gave SIGNOFF PASS.
+layout the fifth and sixth sign-offs and the release run rebuilt from
+empty folders; the sixth and the release run gave SIGNOFF PASS.
 
 =====  ==============  ===========  ======  ========  ============  =======  =======  =================================
 Run    Stage reached   Setup (SS)   TNS     Hold      Global route  Markers  Area     Record
@@ -38,4 +38,5 @@ Run    Stage reached   Setup (SS)   TNS     Hold      Global route  Markers  Are
 11     GDS             +57.3 ps     0       +4.6 ps   84            0        51.7%    Clock-path slew
 11 ECO GDS             +56.5 ps     0       +10.0 ps  n/a           0        51.7%    Fourth sign-off, empty build
 11 ECO GDS             +56.8 ps     0       +10.0 ps  n/a           0        51.7%    Sixth sign-off, scan enable leaves
+11 ECO GDS             +56.8 ps     0       +10.0 ps  n/a           0        51.7%    Release 1.0
 =====  ==============  ===========  ======  ========  ============  =======  =======  =================================
