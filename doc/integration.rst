@@ -621,7 +621,10 @@ What was not run
 
 The last whole sign-off (the run record Sixth sign-off, from an empty build
 at commit ``a49a2fc``) gave SIGNOFF PASS with nothing pending, on the layout
-that these views come from (final DEF sha256 ``041e21a9``). These points
+that these views come from (final DEF sha256 ``041e21a9``). The release run
+(the run record Release 1.0, from a fresh clone of commit ``594fc2a``)
+rebuilt that layout, passed sign-off with the release bars and built these
+views. These points
 stay open or were not checked:
 
 * The east egress stack's read data still run round the macro to the
