@@ -3,6 +3,7 @@
 module config_unit (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // command beats
   input  logic         command_valid,
@@ -108,19 +109,26 @@ module config_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (command_valid && command_ready) begin
-      opcode_q        <= command_data[7:0];
-      address_q       <= command_data[22:16];
-      seed_q          <= command_data[127:64];
-      row_word_q      <= command_data[255:128];
-      field_first_q   <= command_data[135:128];
-      field_rows_q    <= command_data[143:136];
-      field_beats_q   <= command_data[151:144];
-      field_bytes_q   <= command_data[159:152];
-      field_groups_q  <= command_data[167:160];
-      field_version_q <= command_data[191:176];
-    end
+  logic command_clk;
+
+  clock_gate u_command_gate (
+    .clk         (clk),
+    .enable      (command_valid && command_ready),
+    .test_enable (scan_en),
+    .gated_clk   (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    opcode_q        <= command_data[7:0];
+    address_q       <= command_data[22:16];
+    seed_q          <= command_data[127:64];
+    row_word_q      <= command_data[255:128];
+    field_first_q   <= command_data[135:128];
+    field_rows_q    <= command_data[143:136];
+    field_beats_q   <= command_data[151:144];
+    field_bytes_q   <= command_data[159:152];
+    field_groups_q  <= command_data[167:160];
+    field_version_q <= command_data[191:176];
   end
 
   // Write a row and invalidate the templates that use it
@@ -159,6 +167,16 @@ module config_unit (
     ram_wdata = row_word_q;
   end
 
+  // Clock the check pipeline only from the directory command to the end of its check
+  logic check_clk;
+
+  clock_gate u_check_gate (
+    .clk         (clk),
+    .enable      (pending_q || checking_q),
+    .test_enable (scan_en),
+    .gated_clk   (check_clk)
+  );
+
   // Check each row as it returns
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -173,7 +191,7 @@ module config_unit (
 
   assign source_reach = return_index2_q + beat_margin_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge check_clk) begin
     return_index_q  <= issued_q;
     return_index2_q <= return_index_q;
     return_index3_q <= return_index2_q;
@@ -238,7 +256,7 @@ module config_unit (
   logic [3:0][2:0] slot_dst_beat_q;
   logic [3:0][2:0] slot_src_beat_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge check_clk) begin
     row_root_q      <= check_root;
     row_first_q     <= return_index3_q == 5'd0;
     row_last_q      <= check_last_root;
@@ -282,7 +300,7 @@ module config_unit (
   end
 
   // Check the destination order a cycle later (rule 3)
-  always_ff @(posedge clk) begin
+  always_ff @(posedge check_clk) begin
     order_root_q  <= row_root_q;
     order_first_q <= row_first_q;
     order_last_q  <= row_last_q;
@@ -318,7 +336,7 @@ module config_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge check_clk) begin
     if (pending_q) begin
       issued_q        <= '0;
       checked_q       <= '0;

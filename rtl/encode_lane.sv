@@ -111,6 +111,7 @@ module encode_lane (
   template_directory u_directory (
     .clk               (core_clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .lookup_index      (lookup_index),
     .lookup_valid      (lookup_valid),
     .lookup_first      (lookup_first),
@@ -150,6 +151,7 @@ module encode_lane (
   config_unit u_config (
     .clk               (core_clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .command_valid     (command_valid),
     .command_data      (scan_data),
     .command_ready     (command_ready),

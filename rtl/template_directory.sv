@@ -3,6 +3,7 @@
 module template_directory (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // lookup
   input  logic [5:0]  lookup_index,
@@ -74,33 +75,44 @@ module template_directory (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic covers_clk;
+
+  clock_gate u_covers_gate (.clk(clk), .enable(invalidate_enable), .test_enable(scan_en), .gated_clk(covers_clk));
+
+  always_ff @(posedge covers_clk) begin
     covers_q <= covers;
   end
 
-  // Write fields
-  always_ff @(posedge clk) begin
-    if (write_enable) begin
-      first_q[write_index]   <= write_first;
-      rows_q[write_index]    <= write_rows;
-      beats_q[write_index]   <= write_beats;
-      bytes_q[write_index]   <= write_bytes;
-      groups_q[write_index]  <= write_groups;
-      version_q[write_index] <= write_version;
-    end
-  end
+  // Write and clear each entry under a gate of its own
+  // A directory entry changes only on a configuration write to it or on a row write that it covers, so
+  // its gate opens for exactly those two events.
+  for (genvar t = 0; t < 64; t++) begin : g_entry
+    logic write_hit;
+    logic clear_hit;
+    logic entry_clk;
 
-  // Track validity
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      valid_q <= '0;
-    end else begin
-      for (int t = 0; t < 64; t++) begin
-        if (write_enable && write_index == 6'(t)) begin
-          valid_q[t] <= write_valid;
-        end else if (invalidate_q && covers_q[t]) begin
-          valid_q[t] <= 1'b0;
-        end
+    assign write_hit = write_enable && write_index == 6'(t);
+    assign clear_hit = invalidate_q && covers_q[t];
+
+    clock_gate u_gate (.clk(clk), .enable(write_hit || clear_hit), .test_enable(scan_en), .gated_clk(entry_clk));
+
+    always_ff @(posedge entry_clk) begin
+      if (write_hit) begin
+        first_q[t]   <= write_first;
+        rows_q[t]    <= write_rows;
+        beats_q[t]   <= write_beats;
+        bytes_q[t]   <= write_bytes;
+        groups_q[t]  <= write_groups;
+        version_q[t] <= write_version;
+      end
+    end
+
+    // a write takes precedence over a clear in the same cycle
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        valid_q[t] <= 1'b0;
+      end else begin
+        valid_q[t] <= write_hit && write_valid;
       end
     end
   end
