@@ -93,6 +93,16 @@ $(PNR_DIR)/5_scan_stitch.odb: $(PNR_DIR)/4_global_place.odb flow/5_scan_stitch.t
 $(PNR_DIR)/6_place.odb: $(PNR_DIR)/5_scan_stitch.odb flow/6_place.tcl $(FUNC_SDC)
 	$(LAYOUT_RUN) -log $(PNR_DIR)/6_place.log flow/6_place.tcl
 
+# Enable slack of every clock gate against the insertion delay below it, at the slow corner after the tree
+# (GATE_STAGE=7_cts) or on a later stage
+GATE_STAGE ?= 7_cts
+
+.PHONY: gate-enables
+
+gate-enables: $(PNR_DIR)/$(GATE_STAGE).odb flow/gate_enables.tcl
+	GATE_STAGE=$(GATE_STAGE) $(LAYOUT_RUN) -log $(PNR_DIR)/gate_enables_$(GATE_STAGE).log flow/gate_enables.tcl > /dev/null
+	grep '^gate_enables:' $(PNR_DIR)/gate_enables_$(GATE_STAGE).log
+
 ir-estimate: $(PNR_DIR)/2_power_grid.odb flow/ir_estimate.tcl $(FUNC_SDC)
 	$(LAYOUT_RUN) -log $(PNR_DIR)/ir_estimate.log flow/ir_estimate.tcl
 
