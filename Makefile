@@ -43,6 +43,7 @@ test:
 	$(PYTHON) tests/test_survivors.py
 	$(PYTHON) tests/test_layout_picture.py
 	$(PYTHON) tests/test_ci_steps.py
+	$(PYTHON) tests/test_clock_gating.py
 
 # Synthesis
 synth: $(NETLIST)
@@ -212,6 +213,7 @@ signoff: $(SIGNOFF_INPUTS) $(SIGNOFF_REBUILT)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) clock-check CLOCK_PARASITICS=spef || status=1; \
 	$(MAKE) timing-report || status=1; \
+	$(MAKE) clock-gating || status=1; \
 	exit $$status
 
 signoff-record: SIGNOFF_FLAGS = --record
@@ -236,6 +238,25 @@ timing-report:
 
 timing-report-test:
 	$(PYTHON) tests/test_timing_by_clock.py --tool '$(TIMING_RUN)' --out $(TIMING_DIR)_test
+
+# Power by group and the share of flops behind a clock gate on the final layout, from sign-off's power of
+# every instance. Like the timing report it reads the layout as it stands, because the power table must come
+# from a sign-off run on that same layout. A share under CLOCK_GATING_MIN_SHARE percent or an ungated flop
+# that no row of the specification's table of registers without a clock gate explains fails the target.
+CLOCK_GATING_DIR := $(BUILD)/clock_gating
+CLOCK_GATING_MIN_SHARE ?= 80
+CLOCK_GATING = $(PYTHON) scripts/clock_gating.py --netlist $(PNR_DIR)/final.v \
+	--power $(BUILD)/signoff/$(TOP)/power/instances.tsv --report $(BUILD)/signoff/$(TOP)/report.json \
+	--limits signoff/$(TOP).limits.toml --spec doc/specification.rst
+
+.PHONY: clock-gating clock-gating-test
+
+clock-gating: scripts/clock_gating.py scripts/open_items_gate.py
+	$(PYTHON) scripts/open_items_gate.py clock-gating -- $(CLOCK_GATING) --min-share $(CLOCK_GATING_MIN_SHARE) \
+	  --out $(CLOCK_GATING_DIR)/report.rst
+
+clock-gating-test:
+	$(PYTHON) tests/test_clock_gating.py
 
 # Hand-off views of the final layout: the GDS, the abstract, the netlists and the pin order, then for each
 # corner in a session of its own the parasitics and a timing view, and for each corner and mode the
