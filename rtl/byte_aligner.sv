@@ -3,6 +3,7 @@
 module byte_aligner (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         prepare,
   input  logic [8:0]   root_bytes,
   input  logic         place_valid,
@@ -55,19 +56,31 @@ module byte_aligner (
   assign merged = acc_q | (rotated & upper_bits);
 
   // Hold the open beat
+  logic acc_clk;
+  logic beat_clk;
+
   assign advance = place_valid && !place_flush && place_cross;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_acc_gate (.clk(clk), .enable(prepare || (place_valid && !place_flush)), .test_enable(scan_en), .gated_clk(acc_clk));
+  clock_gate u_beat_gate (.clk(clk), .enable(prepare || advance), .test_enable(scan_en), .gated_clk(beat_clk));
+
+  always_ff @(posedge acc_clk) begin
     if (prepare) begin
       acc_q <= '0;
-      beat_q <= {3'd0, root_bytes[8:5]};
-      low_q <= root_bytes[4:0];
     end else if (advance) begin
       acc_q <= rotated & ~upper_bits;
+    end else begin
+      acc_q <= acc_q | rotated;
+    end
+  end
+
+  always_ff @(posedge beat_clk) begin
+    if (prepare) begin
+      beat_q <= {3'd0, root_bytes[8:5]};
+      low_q <= root_bytes[4:0];
+    end else begin
       beat_q <= beat_q + 7'd1;
       low_q <= 5'd0;
-    end else if (place_valid && !place_flush) begin
-      acc_q <= acc_q | rotated;
     end
   end
 
@@ -95,12 +108,14 @@ module byte_aligner (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (produce) begin
-      out_index_q <= beat_q;
-      out_data_q <= place_flush ? acc_q : merged;
-      out_mask_q <= place_flush ? (low_bytes & end_bytes) : low_bytes;
-    end
+  logic out_clk;
+
+  clock_gate u_out_gate (.clk(clk), .enable(produce), .test_enable(scan_en), .gated_clk(out_clk));
+
+  always_ff @(posedge out_clk) begin
+    out_index_q <= beat_q;
+    out_data_q <= place_flush ? acc_q : merged;
+    out_mask_q <= place_flush ? (low_bytes & end_bytes) : low_bytes;
   end
 
   assign beat_valid = out_valid_q;

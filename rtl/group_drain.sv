@@ -3,6 +3,7 @@
 module group_drain (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             prepare,
   input  logic             start,
   input  logic [3:0]       instance_total,
@@ -52,28 +53,49 @@ module group_drain (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       run_q <= 1'b0;
-      header_q <= '0;
-      entry_q <= '0;
-      due_q <= 9'h1ff;
       header_due_q <= 1'b0;
-      entry_left_q <= 1'b0;
     end else if (prepare) begin
       run_q <= start;
-      header_q <= '0;
-      entry_q <= '0;
-      due_q <= (instance_total != 4'd0) ? instance_position[0] : 9'h1ff;
       header_due_q <= (instance_total != 4'd0) && (instance_position[0] == 9'd0);
-      entry_left_q <= entry_total != 9'd0;
     end else if (take_header) begin
-      header_q <= header_next;
-      due_q <= due_next;
       header_due_q <= due_next == entry_q;
     end else if (take_entry) begin
-      entry_q <= entry_next;
       header_due_q <= due_q == entry_next;
-      entry_left_q <= entry_next != entry_total;
     end else if (run_q) begin
       run_q <= 1'b0;
+    end
+  end
+
+  // Step the header and entry indices under their own gates
+  logic header_clk;
+  logic entry_clk;
+
+  clock_gate u_header_gate (.clk(clk), .enable(prepare || take_header), .test_enable(scan_en), .gated_clk(header_clk));
+  clock_gate u_entry_gate (.clk(clk), .enable(prepare || take_entry), .test_enable(scan_en), .gated_clk(entry_clk));
+
+  always_ff @(posedge header_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      header_q <= '0;
+      due_q <= 9'h1ff;
+    end else if (prepare) begin
+      header_q <= '0;
+      due_q <= (instance_total != 4'd0) ? instance_position[0] : 9'h1ff;
+    end else begin
+      header_q <= header_next;
+      due_q <= due_next;
+    end
+  end
+
+  always_ff @(posedge entry_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_q <= '0;
+      entry_left_q <= 1'b0;
+    end else if (prepare) begin
+      entry_q <= '0;
+      entry_left_q <= entry_total != 9'd0;
+    end else begin
+      entry_q <= entry_next;
+      entry_left_q <= entry_next != entry_total;
     end
   end
 
@@ -124,11 +146,15 @@ module group_drain (
   assign fresh = (byte_q[4:0] == 5'd0) && nonempty_q;
   assign crossing = (length != 6'd0) && (fresh || (reach > 7'd32));
 
-  always_ff @(posedge clk) begin
+  logic byte_clk;
+
+  clock_gate u_byte_gate (.clk(clk), .enable(prepare || fetch_valid_q), .test_enable(scan_en), .gated_clk(byte_clk));
+
+  always_ff @(posedge byte_clk) begin
     if (prepare) begin
       byte_q <= {5'd0, root_bytes};
       nonempty_q <= 1'b0;
-    end else if (fetch_valid_q) begin
+    end else begin
       byte_q <= byte_q + {8'd0, length};
       nonempty_q <= nonempty_q || (length != 6'd0);
     end

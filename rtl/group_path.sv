@@ -152,6 +152,7 @@ module group_path (
   group_drain u_group_drain (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .prepare(drain_prepare),
     .start(drain_start),
     .instance_total(instance_total),
@@ -179,6 +180,7 @@ module group_path (
   byte_aligner u_byte_aligner (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .prepare(drain_prepare),
     .root_bytes(root_bytes),
     .place_valid(place_valid),

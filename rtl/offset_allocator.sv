@@ -63,54 +63,101 @@ module offset_allocator (
   assign open_instance = instance_total_q[2:0];
   assign over_count = (open_take && instance_total_q[3]) || (entry_take && entry_open && entry_total_q[8]);
 
-  // Count opens and entries as they are staged
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Gate the collection registers by their load events
+  // Every group that the clear resets has the clear in its enable.
+  logic open_clk;
+  logic entry_clk;
+  logic running_clk;
+  logic type_clk;
+  logic root_clk;
+
+  clock_gate u_open_gate (.clk(clk), .enable(clear || open_accept), .test_enable(scan_en), .gated_clk(open_clk));
+  clock_gate u_entry_gate (.clk(clk), .enable(clear || entry_write), .test_enable(scan_en), .gated_clk(entry_clk));
+  clock_gate u_running_gate (.clk(clk), .enable(clear || open_accept || entry_write), .test_enable(scan_en), .gated_clk(running_clk));
+  clock_gate u_type_gate (.clk(clk), .enable(open_accept), .test_enable(scan_en), .gated_clk(type_clk));
+  clock_gate u_root_gate (.clk(clk), .enable(grouped_offer), .test_enable(scan_en), .gated_clk(root_clk));
+
+  // Open an instance
+  always_ff @(posedge open_clk or negedge rst_n) begin
     if (!rst_n) begin
       current_q <= '0;
       instance_type_q <= '0;
       instance_total_q <= '0;
-      entry_total_q <= '0;
-      count_q <= '0;
       block_q <= '0;
-      over_count_q <= 1'b0;
     end else if (clear) begin
       current_q <= '0;
       instance_type_q <= '0;
       instance_total_q <= '0;
+      block_q <= '0;
+    end else begin
+      current_q <= (current_q & ~same_type) | (8'd1 << open_instance);
+      instance_type_q[open_instance] <= item_group;
+      block_q[open_instance] <= item_block;
+      instance_total_q <= instance_total_q + 4'd1;
+    end
+  end
+
+  always_ff @(posedge type_clk) begin
+    type_block_q[item_group] <= item_block;
+  end
+
+  // Count entries
+  always_ff @(posedge entry_clk or negedge rst_n) begin
+    if (!rst_n) begin
       entry_total_q <= '0;
       count_q <= '0;
-      block_q <= '0;
-      over_count_q <= 1'b0;
+    end else if (clear) begin
+      entry_total_q <= '0;
+      count_q <= '0;
     end else begin
-      if (open_accept) begin
-        current_q <= (current_q & ~same_type) | (8'd1 << open_instance);
-        instance_type_q[open_instance] <= item_group;
-        block_q[open_instance] <= item_block;
-        instance_total_q <= instance_total_q + 4'd1;
-      end
       for (int k = 0; k < 8; k++) begin
-        if (entry_write && entry_match[k]) begin
+        if (entry_match[k]) begin
           count_q[k] <= count_q[k] + 9'd1;
         end
       end
-      if (entry_write) begin
-        entry_total_q <= entry_total_q + 9'd1;
-      end
-      if (over_count) begin
-        over_count_q <= 1'b1;
-      end
+      entry_total_q <= entry_total_q + 9'd1;
+    end
+  end
+
+  // Note a count over a limit
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      over_count_q <= 1'b0;
+    end else if (clear) begin
+      over_count_q <= 1'b0;
+    end else if (over_count) begin
+      over_count_q <= 1'b1;
     end
   end
 
   // Record where each instance opens
-  always_ff @(posedge clk) begin
-    if (open_accept) begin
-      type_block_q[item_group] <= item_block;
-      position_q[open_instance] <= entry_total_q;
+  // Each instance has its own gate, so that the position and offset take no hold term.
+  logic [13:0]      running_q;
+  logic [7:0][13:0] open_offset_q;
+
+  for (genvar k = 0; k < 8; k++) begin : g_instance
+    logic        position_clk;
+    logic [8:0]  position_entry_q;
+    logic [13:0] offset_entry_q;
+
+    clock_gate u_position_gate (
+      .clk         (clk),
+      .enable      (open_accept && open_instance == 3'(k)),
+      .test_enable (scan_en),
+      .gated_clk   (position_clk)
+    );
+
+    always_ff @(posedge position_clk) begin
+      position_entry_q <= entry_total_q;
+      offset_entry_q <= {5'd0, item_root_bytes} + running_q;
     end
-    if (grouped_offer) begin
-      root_bytes_q <= item_root_bytes;
-    end
+
+    assign position_q[k] = position_entry_q;
+    assign open_offset_q[k] = offset_entry_q;
+  end
+
+  always_ff @(posedge root_clk) begin
+    root_bytes_q <= item_root_bytes;
   end
 
   assign instance_total = instance_total_q;
@@ -209,25 +256,16 @@ module offset_allocator (
   assign last_beat = last_beat_q;
   assign message_drop = drop_q;
 
-  // Record each header's byte offset in record order for the drain's check
-  logic [13:0]      running_q;
-  logic [7:0][13:0] open_offset_q;
-
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Keep the running byte count in record order for the drain's check
+  always_ff @(posedge running_clk or negedge rst_n) begin
     if (!rst_n) begin
       running_q <= '0;
     end else if (clear) begin
       running_q <= '0;
     end else if (open_accept) begin
       running_q <= running_q + 14'd4;
-    end else if (entry_write) begin
+    end else begin
       running_q <= running_q + {8'd0, item_block};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (open_accept) begin
-      open_offset_q[open_instance] <= {5'd0, item_root_bytes} + running_q;
     end
   end
 
