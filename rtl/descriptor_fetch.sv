@@ -279,22 +279,29 @@ module descriptor_fetch (
 
   // Hold the record's fields. They load in every idle cycle, since they are read only after the start,
   // and so the late start decision does not reach them.
-  always_ff @(posedge clk) begin
-    if (state_q == STATE_IDLE) begin
-      base_q          <= header_base;
-      rows_q          <= lookup_rows;
-      beats_q         <= lookup_beats;
-      groups_q        <= lookup_groups;
-      record_ts       <= header_ts;
-      record_template <= header_template[5:0];
-    end
+  logic idle_clk;
+  logic started_clk;
 
-    // take the fields for assembly from the second lookup, a cycle after the start
-    if (started_q) begin
-      record_bytes   <= directory_bytes;
-      record_version <= directory_version;
-      record_grouped <= directory_groups != 4'd0;
-    end
+  clock_gate u_idle_gate (.clk(clk), .enable(state_q == STATE_IDLE), .test_enable(scan_en), .gated_clk(idle_clk));
+  clock_gate u_started_gate (.clk(clk), .enable(started_q), .test_enable(scan_en), .gated_clk(started_clk));
+
+  always_ff @(posedge idle_clk) begin
+    base_q          <= header_base;
+    rows_q          <= lookup_rows;
+    beats_q         <= lookup_beats;
+    groups_q        <= lookup_groups;
+    record_ts       <= header_ts;
+    record_template <= header_template[5:0];
+  end
+
+  // take the fields for assembly from the second lookup, a cycle after the start
+  always_ff @(posedge started_clk) begin
+    record_bytes   <= directory_bytes;
+    record_version <= directory_version;
+    record_grouped <= directory_groups != 4'd0;
+  end
+
+  always_ff @(posedge clk) begin
     if (state_q == STATE_IDLE) begin
       row_addr_q <= lookup_first;
     end else if (state_q == STATE_RECORD && issue && rows_left) begin
