@@ -124,32 +124,51 @@ module egress_read (
   assign beat_read_next = beat_read_q + 8'd1;
   assign msg_read_next  = msg_read_q + 5'd1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Gate the pointers and the read stage by their load events
+  // A clear needs an idle reader, so it never meets an issue and leaves the count and tail alone.
+  logic beat_clk;
+  logic message_clk;
+  logic issue_clk;
+
+  clock_gate u_beat_gate (.clk(clk), .enable(clear || issue), .test_enable(scan_en), .gated_clk(beat_clk));
+  clock_gate u_message_gate (.clk(clk), .enable(clear || start), .test_enable(scan_en), .gated_clk(message_clk));
+  clock_gate u_issue_gate (.clk(clk), .enable(issue), .test_enable(scan_en), .gated_clk(issue_clk));
+
+  always_ff @(posedge beat_clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_read_q    <= '0;
       beat_read_gray <= '0;
-      msg_read_q     <= '0;
-      msg_read_gray  <= '0;
-      remaining_q    <= '0;
-      tail_q         <= '0;
     end else if (clear) begin
       beat_read_q    <= '0;
       beat_read_gray <= '0;
-      msg_read_q     <= '0;
-      msg_read_gray  <= '0;
     end else begin
-      if (issue) begin
-        beat_read_q    <= beat_read_next;
-        beat_read_gray <= beat_read_next ^ (beat_read_next >> 1);
-      end
-      if (start) begin
-        msg_read_q    <= msg_read_next;
-        msg_read_gray <= msg_read_next ^ (msg_read_next >> 1);
-        remaining_q   <= entry_beats - 8'd1;
-        tail_q        <= entry[4:0];
-      end else if (issue) begin
-        remaining_q <= remaining_q - 8'd1;
-      end
+      beat_read_q    <= beat_read_next;
+      beat_read_gray <= beat_read_next ^ (beat_read_next >> 1);
+    end
+  end
+
+  always_ff @(posedge message_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      msg_read_q    <= '0;
+      msg_read_gray <= '0;
+    end else if (clear) begin
+      msg_read_q    <= '0;
+      msg_read_gray <= '0;
+    end else begin
+      msg_read_q    <= msg_read_next;
+      msg_read_gray <= msg_read_next ^ (msg_read_next >> 1);
+    end
+  end
+
+  always_ff @(posedge issue_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      remaining_q <= '0;
+      tail_q      <= '0;
+    end else if (start) begin
+      remaining_q <= entry_beats - 8'd1;
+      tail_q      <= entry[4:0];
+    end else begin
+      remaining_q <= remaining_q - 8'd1;
     end
   end
 
@@ -157,14 +176,18 @@ module egress_read (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid_q <= 1'b0;
-      read_last_q  <= 1'b0;
-      read_keep_q  <= '0;
     end else if (read_load) begin
       read_valid_q <= issue;
-      if (issue) begin
-        read_last_q <= issue_last;
-        read_keep_q <= issue_keep;
-      end
+    end
+  end
+
+  always_ff @(posedge issue_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_last_q <= 1'b0;
+      read_keep_q <= '0;
+    end else begin
+      read_last_q <= issue_last;
+      read_keep_q <= issue_keep;
     end
   end
 
