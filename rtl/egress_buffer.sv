@@ -44,6 +44,7 @@ module egress_buffer (
   egress_write u_write (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .wr_valid       (wr_valid),
     .wr_ready       (wr_ready),
     .wr_index       (wr_index),

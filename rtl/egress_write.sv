@@ -3,6 +3,7 @@
 module egress_write (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   input  logic              wr_valid,
   output logic              wr_ready,
@@ -142,29 +143,49 @@ module egress_write (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      base_q         <= '0;
-      free_q         <= 8'd0;
-      msg_write_q    <= '0;
-      msg_write_gray <= '0;
+      free_q <= 8'd0;
     end else begin
       free_q <= free_next;
-      if (clear) begin
-        base_q         <= '0;
-        msg_write_q    <= '0;
-        msg_write_gray <= '0;
-      end else if (publish) begin
-        base_q         <= base_q + msg_beats;
-        msg_write_q    <= msg_write_next;
-        msg_write_gray <= msg_write_next ^ (msg_write_next >> 1);
-      end
     end
   end
 
-  // Store the message length
-  always_ff @(posedge clk) begin
-    if (publish) begin
-      entry_bytes[msg_write_q[3:0]] <= msg_bytes;
+  logic pointer_clk;
+
+  clock_gate u_pointer_gate (.clk(clk), .enable(clear || publish), .test_enable(scan_en), .gated_clk(pointer_clk));
+
+  always_ff @(posedge pointer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      base_q         <= '0;
+      msg_write_q    <= '0;
+      msg_write_gray <= '0;
+    end else if (clear) begin
+      base_q         <= '0;
+      msg_write_q    <= '0;
+      msg_write_gray <= '0;
+    end else begin
+      base_q         <= base_q + msg_beats;
+      msg_write_q    <= msg_write_next;
+      msg_write_gray <= msg_write_next ^ (msg_write_next >> 1);
     end
+  end
+
+  // Store the message length, one gate an entry
+  for (genvar k = 0; k < 16; k++) begin : g_entry
+    logic        entry_clk;
+    logic [12:0] entry_q;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (publish && msg_write_q[3:0] == 4'(k)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_q <= msg_bytes;
+    end
+
+    assign entry_bytes[k] = entry_q;
   end
 
   // Track the message in progress and the reset handshake
