@@ -22,17 +22,17 @@ MUTANTS = {
     },
     "end_bytes": {
         "file": "rtl/byte_aligner.sv",
-        "line": 86,
+        "line": 99,
         "old": "~(32'hffff_ffff << place_offset)",
         "new": "~(32'hffff_fffb << place_offset)",
         "what": "bit 2 of the end mask constant inverted",
     },
     "produce": {
         "file": "rtl/byte_aligner.sv",
-        "line": 99,
-        "old": "if (produce) begin",
-        "new": "if (1'b1) begin",
-        "what": "the output register load condition held true",
+        "line": 113,
+        "old": ".enable(produce)",
+        "new": ".enable(1'b1)",
+        "what": "the output registers' gate enable held true",
     },
 }
 

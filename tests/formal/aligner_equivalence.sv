@@ -32,6 +32,7 @@ module aligner_equivalence #(
   byte_aligner u_original (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (1'b0),
     .prepare        (prepare),
     .root_bytes     (root_bytes),
     .place_valid    (place_valid),
@@ -53,6 +54,7 @@ module aligner_equivalence #(
   `MUTANT u_mutant (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (1'b0),
     .prepare        (prepare),
     .root_bytes     (root_bytes),
     .place_valid    (place_valid),
