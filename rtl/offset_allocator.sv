@@ -67,13 +67,11 @@ module offset_allocator (
   // Every group that the clear resets has the clear in its enable.
   logic open_clk;
   logic entry_clk;
-  logic running_clk;
   logic type_clk;
   logic root_clk;
 
   clock_gate u_open_gate (.clk(clk), .enable(clear || open_accept), .test_enable(scan_en), .gated_clk(open_clk));
   clock_gate u_entry_gate (.clk(clk), .enable(clear || entry_write), .test_enable(scan_en), .gated_clk(entry_clk));
-  clock_gate u_running_gate (.clk(clk), .enable(clear || open_accept || entry_write), .test_enable(scan_en), .gated_clk(running_clk));
   clock_gate u_type_gate (.clk(clk), .enable(open_accept), .test_enable(scan_en), .gated_clk(type_clk));
   clock_gate u_root_gate (.clk(clk), .enable(grouped_offer), .test_enable(scan_en), .gated_clk(root_clk));
 
@@ -257,14 +255,14 @@ module offset_allocator (
   assign message_drop = drop_q;
 
   // Keep the running byte count in record order for the drain's check
-  always_ff @(posedge running_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running_q <= '0;
     end else if (clear) begin
       running_q <= '0;
     end else if (open_accept) begin
       running_q <= running_q + 14'd4;
-    end else begin
+    end else if (entry_write) begin
       running_q <= running_q + {8'd0, item_block};
     end
   end
