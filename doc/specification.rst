@@ -666,9 +666,8 @@ share of 7 mV (see the runs record of the floorplan drop).
 ``core_clk`` enters on the west edge and ``mac_clk`` on the east edge. Each
 has one tree, built after placement, with its wires on M5 and above, and the
 macros' clock pins hang on the register tree so that the SRAMs and their
-registers share one latency. Clock gates sit behind the ``clock_gate``
-wrapper, one for each enabled pipeline stage of a lane, and pass the clock
-while ``scan_en`` is high.
+registers share one latency. Every register group that holds its value
+under an enable is clocked through a clock gate (see Clock gates below).
 
 The slew at every pin of both trees (buffers, clock gates, and the clock
 pins of registers and macros) is limited to 60 ps at every corner in both
@@ -687,3 +686,119 @@ Every flop except the four reset synchronizer flops is on a scan chain. The
 hold at most 800 flops each. The scan flops have only an inverted output, so
 each chain inverts at every stage. Asynchronous-reset flops take a scan mux
 in front of their data input. ``scan_en`` is buffered as a tree.
+
+Clock gates
+~~~~~~~~~~~
+
+A clock gate is an ICG cell behind the ``clock_gate`` wrapper. It passes
+the clock in a cycle whose enable is high at the rising edge, and always
+while ``scan_en`` is high, so that scan shift and capture clock every flop.
+The registers below a gate are written without a hold term wherever the
+gate's enable is exactly their load condition. A register that is also
+cleared or loaded by another event has that event in its gate's enable.
+Asynchronous resets act whatever the gate does.
+
+A gate is clocked ahead of its registers by the insertion delay of the
+subtree below it (60 ps to 175 ps at the slow corner), and its enable
+loses that much setup slack. Each enable is therefore computed from
+registers through a few levels of logic. ``make gate-enables`` reports
+every gate's enable slack and the insertion delay below it on a layout
+stage.
+
+The gates are listed below with the flops of both lanes behind them in the
+synthesized netlist. Names are relative to ``g_lane[*].u_lane``, except for
+the ingress, which the lanes share.
+
+=============================================  ==========================================  ======
+Gate                                           Enable                                      Flops
+=============================================  ==========================================  ======
+``u_ingress.u_head_gate``, ``u_tail_gate``     skid buffer head or tail load               646
+``u_queue.g_entry[*].u_gate``                  write of that queue entry                   4,096
+``u_queue.g_header[*].u_gate``                 write of that header entry                  672
+``u_directory.g_entry[*].u_gate``              configuration write to the entry, or a      5,632
+                                               row write that covers it (valid clears)
+``u_directory.u_covers_gate``                  row write (covered entries, next cycle)     128
+``u_config.u_command_gate``                    command beat taken (opcode, address,        526
+                                               seed, row word, entry fields)
+``u_config.u_check_gate``                      directory command pending or under check    380
+                                               (row check pipeline and counters)
+``u_fetch.g_held[*].u_gate``                   held token entry push or shift              952
+``u_fetch.u_idle_gate``                        fetch idle (record fields for the start)    172
+``u_fetch.u_started_gate``                     registered start (second lookup fields)     50
+``u_select.u_gate``                            select stage load                           1,444
+``u_first``, ``u_second`` (two gates each)     crossbar first and second stage load        5,380
+``u_assembly.g_record[*].u_gate``              record entry load                           1,272
+``u_assembly.u_gate5`` to ``u_gate8``          stage 5 to 8 load                           1,958
+``u_group.u_staging_control.u_type_gate``      staging write (type of each row)            1,536
+``u_group.u_offset_allocator`` stage gates     offset pipeline stage valid (product,       802
+                                               size, pair, quad, header)
+``u_group.u_offset_allocator.u_open_gate``     instance open or clear                      168
+``u_group.u_offset_allocator.u_type_gate``     instance open (block length of each type)   96
+``u_group.u_offset_allocator.u_entry_gate``    entry write or clear                        162
+``u_group.u_offset_allocator.u_root_gate``     grouped record offered (root length)        18
+``u_group.u_offset_allocator.g_instance[*]``   open of that instance (position)            144
+``u_group.u_group_drain`` (three gates)        drain prepare, or header, entry or byte     58
+                                               take
+``u_group.u_byte_aligner.u_acc_gate``          prepare or a placed word                    512
+``u_group.u_byte_aligner.u_beat_gate``         prepare or a beat advance                   24
+``u_group.u_byte_aligner.u_out_gate``          output beat produced                        590
+``u_egress.u_write.g_entry[*].u_entry_gate``   message published at that length entry      416
+``u_egress.u_write.u_pointer_gate``            message published, or reset clear           36
+``u_egress.u_read.u_beat_gate``                beat issued, or reset clear (``mac_clk``)   32
+``u_egress.u_read.u_message_gate``             message started, or reset clear             20
+``u_egress.u_read.u_issue_gate``               beat issued (count, tail, keep)             92
+``u_egress.u_read.u_output_gate``              output stage load (``mac_clk``)             578
+=============================================  ==========================================  ======
+
+Of the 31,105 flops, 28,592 (91.9%) are behind a gate. The other 2,513
+load on every clock, must see every edge, or are too few to gate, as
+listed below. ``make clock-gating`` holds every ungated flop of the final
+layout to this table and fails on one that no row names.
+
+Registers without a clock gate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====================================================  =========================================================
+Registers                                              Reason
+=====================================================  =========================================================
+``u_core_reset.*``                                     reset synchronizer, which must see every edge and stays
+                                                       off the scan chains
+``u_mac_reset.*``                                      reset synchronizer, which must see every edge and stays
+                                                       off the scan chains
+``u_ingress.tdata_q*``                                 port register, loaded on every clock, so that the port
+                                                       registers share one clock arrival
+``u_ingress.ts_q*``                                    port register, loaded on every clock, so that the port
+                                                       registers share one clock arrival
+``u_ingress.tlast_q*``                                 port register, loaded on every clock
+``u_ingress.tvalid_q*``                                port register, loaded on every clock
+``u_ingress.tready_q*``                                ready output register, loaded on every clock
+``u_ingress.ready_seen_q*``                            handshake flag, loaded on every clock
+``u_ingress.skid_*``                                   skid buffer count and its copies, loaded on every clock
+``u_ingress.expect_first_q*``                          record framing flag, a single flop
+``u_ingress.record_*``                                 record lane and discard flags, a flop each
+``g_lane[*].u_lane.u_sessions.*``                      session table pipeline, which loads on every clock. The
+                                                       read and seed registers would need the late start
+                                                       decision as a gate enable.
+``g_lane[*].u_lane.u_queue.*_q*``                      queue pointers, counts and flags, loaded on every clock
+``g_lane[*].u_lane.u_select.held_q*``                  select hold flag, loaded on every clock
+``g_lane[*].u_lane.u_select.release_*``                release pipeline, loaded on every clock
+``g_lane[*].u_lane.u_assembly.valid*``                 stage valid flags, loaded on every clock
+``g_lane[*].u_lane.u_assembly.item_valid*``            stage valid flag, loaded on every clock
+``g_lane[*].u_lane.u_assembly.record_count_q*``        record count, loaded on every clock
+``g_lane[*].u_lane.u_directory.invalidate_q*``         row write pulse, loaded on every clock
+``g_lane[*].u_lane.u_config.*_q*``                     command and check control flags and the return pipe,
+                                                       loaded on every clock
+``g_lane[*].u_lane.u_fetch.u_store.rdata*``            descriptor read data, loaded on every clock
+``g_lane[*].u_lane.u_fetch.*_q*``                      fetch state, scan, row and token registers, which load
+                                                       on every clock or under the late start decision
+``g_lane[*].u_lane.u_group.u_staging_control.*``       staging read data and read indices, loaded on every clock
+``g_lane[*].u_lane.u_group.u_group_drain.*``           drain fetch and place stages, loaded on every clock
+``g_lane[*].u_lane.u_group.u_offset_allocator.*_q*``   stage valid bits and the count overflow flag, loaded on
+                                                       every clock
+``g_lane[*].u_lane.u_group.u_byte_aligner.out_*``      output valid and final flags, loaded on every clock
+``g_lane[*].u_lane.u_group.u_egress_writer.*``         writer phase and patch flag, three flops
+``g_lane[*].u_lane.u_egress.u_write.*``                free count, read pointer copy, open and discard flags
+                                                       and the reset handshake flags, loaded on every clock
+``g_lane[*].u_lane.u_egress.u_read.*``                 read valid, output valid, the reset handshake flags and
+                                                       the synchronizers, which must see every edge
+=====================================================  =========================================================
