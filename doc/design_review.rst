@@ -158,3 +158,48 @@ Second review
        registers, budgeted in the 745 ps left after input delay and
        uncertainty.
      - ``test=backpressure``, sign-off slack on ``eg_tready``
+
+Clock gating review
+-------------------
+
+Release 1.1 puts every register group that holds its value under an
+enable behind a clock gate. The plan of that change was read before the
+RTL work and three faults were found in it, which the plan now avoids.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Gating the session table's registers on an enable: its pipeline
+       registers load on every clock, so they have no enable to gate on,
+       and ``session_q`` and ``seed_value_q`` would need the late start
+       decision as a gate enable.
+     - medium
+     - The session table stays ungated, with its reason in the
+       specification's table of registers without a clock gate.
+     - ``make clock-gating`` on the new layout (gated share by unit, and
+       every ungated flop held to that table)
+   * - 2
+     - Placing a gate near its registers to save its enable's slack: the
+       gate is clocked ahead of its registers by the insertion delay of the
+       subtree below it wherever it is placed, and its enable loses that
+       much.
+     - high
+     - Every new enable is computed from registers through a few levels of
+       logic, and its slack is taken with the real insertion delay below
+       its gate.
+     - ``make gate-enables`` after the tree, and sign-off's setup slack
+       with the gate enables among the checked ends
+   * - 3
+     - Setup and hold goals pinned to release 1.0's exact figures: drift on
+       paths that the change does not touch would miss them.
+     - medium
+     - The goals are setup of at least +50 ps (5% of the period) and hold
+       of at least 0 at every corner, in ``signoff/order_encoder.toml``.
+     - The goals check of sign-off, and the release run's timing by clock
