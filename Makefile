@@ -259,7 +259,7 @@ clock-gating-test:
 	$(PYTHON) tests/test_clock_gating.py
 
 # Hand-off views of the final layout: the GDS, the abstract, the netlists and the pin order, then for each
-# corner in a session of its own the parasitics and a timing view, and for each corner and mode the
+# corner in a session of its own sign-off's parasitics of that layout and a timing view on them, and for each corner and mode the
 # constraints with their port delays resolved. Each constraints file is read back with the netlist and
 # parasitics in the timer, and any warning, open endpoint or slack better than the committed constraints'
 # stops the build.
@@ -292,7 +292,8 @@ $(HANDOFF_ABSTRACT) &: $(HANDOFF_LAYOUT) flow/11_handoff.tcl
 $(HANDOFF_DIR)/pin_order.rst: $(HANDOFF_DIR)/pin_order.csv scripts/pin_order.py
 	$(PYTHON) scripts/pin_order.py $< $@
 
-$(HANDOFF_DIR)/$(TOP).%.lib $(HANDOFF_DIR)/$(TOP).%.$(RC_RULES).spef: $(HANDOFF_LAYOUT) $(FUNC_SDC) flow/handoff_views.tcl
+$(HANDOFF_DIR)/$(TOP).%.lib $(HANDOFF_DIR)/$(TOP).%.$(RC_RULES).spef: $(HANDOFF_LAYOUT) $(FUNC_SDC) flow/handoff_views.tcl \
+	$(BUILD)/signoff/$(TOP)/parasitics/%.spef
 	mkdir -p $(HANDOFF_WORK)
 	HANDOFF_CORNER=$* $(LAYOUT_RUN) -log $(HANDOFF_WORK)/views.$*.log flow/handoff_views.tcl > /dev/null \
 	  || { tail -n 5 $(HANDOFF_WORK)/views.$*.log; exit 1; }

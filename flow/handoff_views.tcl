@@ -18,12 +18,31 @@ foreach lib [dict get $corner_libs $corner] {
 read_db $pnr_dir/10_eco.odb
 puts "handoff: final layout at $kit_corner"
 
-# Extract the routed wires with the kit's one rules file, which serves every corner
-source $rc_script
-extract_parasitics -ext_model_file $rc_rules
-write_spef $spef_file
+# Take sign-off's parasitics of this corner, so that integration times what was signed off
+# An extraction of its own had left out sign-off's via resistances and read up to 5.3 ps more setup slack.
+# The parasitics must come from a sign-off run on this same layout, which its report names by hash.
+set signoff_dir [setting HANDOFF_SIGNOFF_DIR $project_dir/build/signoff/$top_module]
+set signoff_spef $signoff_dir/parasitics/$kit_corner.spef
+set layout_def $pnr_dir/final.def
+foreach file [list $signoff_spef $signoff_dir/report.json $layout_def] {
+  if {![file exists $file]} {
+    error "handoff: no $file, run sign-off on this layout first"
+  }
+}
+set stream [open $signoff_dir/report.json]
+set report [read $stream]
+close $stream
+if {![regexp {"build/pnr/final.def":\s*"([0-9a-f]+)"} $report -> signed_hash]} {
+  error "handoff: sign-off's report names no final DEF"
+}
+set layout_hash [lindex [exec sha256sum $layout_def] 0]
+if {$layout_hash ne $signed_hash} {
+  error "handoff: sign-off ran on another layout (DEF sha256 [string range $signed_hash 0 7], this one\
+    [string range $layout_hash 0 7])"
+}
+file copy -force $signoff_spef $spef_file
 read_spef $spef_file
-puts "handoff: wrote [file tail $spef_file]"
+puts "handoff: [file tail $spef_file] from sign-off's parasitics of layout [string range $layout_hash 0 7]"
 
 # Read the functional constraints without their driving cells
 # A driving cell on the clock port would be counted into every arc of the timing view.
@@ -70,7 +89,8 @@ set conditions [dict get {
   FF "the fast corner (0.77 V, 0 C)"
 } $kit_corner]
 set note [list "Timing view of order_encoder at $conditions, functional mode, written from the final" \
-  "layout by flow/handoff_views.tcl (make handoff) on parasitics from [file tail $rc_rules]."]
+  "layout by flow/handoff_views.tcl (make handoff) on sign-off's parasitics, extracted with" \
+  "[file tail $rc_rules] and sign-off's via resistances."]
 if {$kit_corner eq "TT"} {
   lappend note "The SRAM macros' typical Liberty view, the only one they have, matches this corner."
 } else {
