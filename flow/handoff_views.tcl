@@ -11,13 +11,6 @@ set spef_file $handoff_dir/order_encoder.$kit_corner.[file rootname [file tail $
 set lib_file $handoff_dir/order_encoder.$kit_corner.lib
 file mkdir $handoff_dir/work
 
-# Load one corner alone, because with several loaded the fast view takes the slow delays
-foreach lib [dict get $corner_libs $corner] {
-  read_liberty $lib
-}
-read_db $pnr_dir/10_eco.odb
-puts "handoff: final layout at $kit_corner"
-
 # Take sign-off's parasitics of this corner, so that integration times what was signed off
 # An extraction of its own had left out sign-off's via resistances and read up to 5.3 ps more setup slack.
 # The parasitics must come from a sign-off run on this same layout, which its report names by hash.
@@ -40,6 +33,15 @@ if {$layout_hash ne $signed_hash} {
   error "handoff: sign-off ran on another layout (DEF sha256 [string range $signed_hash 0 7], this one\
     [string range $layout_hash 0 7])"
 }
+
+# Load one corner alone, because with several loaded the fast view takes the slow delays
+foreach lib [dict get $corner_libs $corner] {
+  read_liberty $lib
+}
+read_db $pnr_dir/10_eco.odb
+puts "handoff: final layout at $kit_corner"
+
+# Read sign-off's parasitics
 file copy -force $signoff_spef $spef_file
 read_spef $spef_file
 puts "handoff: [file tail $spef_file] from sign-off's parasitics of layout [string range $layout_hash 0 7]"

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Hand-off checks on bad inputs: each broken constraints file must fail the read-back gate, and a layout
-without the keep-out's routing blockages must stop the abstract."""
+"""Hand-off checks on bad inputs: each broken constraints file must fail the read-back gate, a layout
+without the keep-out's routing blockages must stop the abstract, and sign-off's parasitics of another
+layout must stop the timing views."""
 import os
 import re
 import subprocess
@@ -52,6 +53,30 @@ write_db {work}/10_eco.odb
     for line in log.read_text(errors="replace").splitlines() if log.exists() else []:
         if "FAIL" in line:
             print("  " + line)
+    return result.returncode
+
+
+def views_on_other_layout(work):
+    """Write a timing view on sign-off's parasitics with a report that names another layout; return the exit code."""
+    signoff = root / "build/signoff/order_encoder"
+    other = work / "other_signoff"
+    (other / "parasitics").mkdir(parents=True)
+    (other / "parasitics" / f"{corner}.spef").symlink_to(signoff / "parasitics" / f"{corner}.spef")
+    report = (signoff / "report.json").read_text()
+    changed = re.sub(r'("build/pnr/final.def":\s*")([0-9a-f]+)"', lambda match: match.group(1) + "0" * 64 + '"',
+                     report, count=1)
+    if changed == report:
+        print("  FAIL: sign-off's report names no final DEF to change")
+        return 0
+    (other / "report.json").write_text(changed)
+    log = work / "views.log"
+    env = dict(os.environ, HANDOFF_CORNER=corner, HANDOFF_SIGNOFF_DIR=str(other), HANDOFF_DIR=str(work / "views"))
+    result = subprocess.run([layout, "-exit", "-no_splash", "-threads", threads, "-log", str(log),
+                             str(root / "flow/handoff_views.tcl")], env=env, cwd=root,
+                            stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
+    for line in log.read_text(errors="replace").splitlines() if log.exists() else []:
+        if "another layout" in line:
+            print("  " + line.strip())
     return result.returncode
 
 
@@ -107,6 +132,15 @@ def main():
             passed += 1
         else:
             print("  FAIL: the abstract was written")
+            failed += 1
+
+        # Point the timing views at a sign-off report of another layout
+        print("timing view on parasitics of another layout:")
+        if views_on_other_layout(work) != 0:
+            print("  failed, as it should")
+            passed += 1
+        else:
+            print("  FAIL: the view was written")
             failed += 1
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
