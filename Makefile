@@ -322,6 +322,16 @@ $(HANDOFF_WORK)/check.%.log: $(HANDOFF_DIR)/$(TOP).%.sdc $(HANDOFF_DIR)/$(TOP).v
 handoff-test: $(HANDOFF_WORK)/check.SS.func.log
 	LAYOUT=$(LAYOUT) THREADS=$(THREADS) $(PYTHON) tests/test_handoff_check.py
 
+# The clock-gated units and top against release 1.0 in Verilator, every gate under scan_en, and the same benches
+# on a broken gate enable and a closed test enable (tests/gating, design review)
+.PHONY: gating-review
+
+gating-review:
+	sh tests/gating/run_miters.sh
+	sh tests/gating/run_top_miter.sh
+	sh tests/gating/run_scan_gates.sh
+	sh tests/gating/test_miter_mutant.sh
+
 # Floorplan picture of the final layout in doc/
 # The final DEF is taken as it stands, so that drawing it never starts the layout flow.
 PICTURE_DUMP := $(PNR_DIR)/picture.txt

@@ -203,3 +203,109 @@ RTL work and three faults were found in it, which the plan now avoids.
      - The goals are setup of at least +50 ps (5% of the period) and hold
        of at least 0 at every corner, in ``signoff/order_encoder.toml``.
      - The goals check of sign-off, and the release run's timing by clock
+
+The change itself was then reviewed by a reader who had no part in it,
+from the requirements, the specification and the RTL diff against release
+1.0 (commit ``594fc2a`` to ``4351527``). The review found no change of
+function. It ran the benches in ``tests/gating``, which are built with
+Verilator as the sign-off bench is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - Command
+     - What it runs
+     - Result at ``4351527``
+   * - ``tests/gating/run_miters.sh``
+     - Each of the eight gated units beside its release 1.0 copy, 200,000
+       cycles of random inputs with the reset asserted at a random point
+       of the cycle about once every 1,000 cycles, every output compared
+       before every edge.
+     - 8 passed, about 200 resets a unit, 0 mismatches
+   * - ``tests/gating/run_top_miter.sh``
+     - The testbench's nine runs on a wrapper that holds the gated top and
+       the release 1.0 top side by side and compares ``cmd_tready`` and
+       both egress streams before every edge of their clocks.
+     - 9 passed, 0 mismatches
+   * - ``tests/gating/run_scan_gates.sh``
+     - The top with a probe in every ``clock_gate``, reset and left idle,
+       then ``scan_en`` and ``test_mode`` high for 50 edges with every
+       functional enable low.
+     - 288 gates, each passed 50 of 50 edges
+   * - ``tests/gating/test_miter_mutant.sh``
+     - The unit miter with the clear taken out of the beat pointer gate's
+       enable in ``egress_read``, and the scan bench with the directory
+       gates' test enable tied low.
+     - both caught (119,370 mismatches, 128 gates closed)
+
+In the unit miters the template directory saw a write meet a clear of the
+same entry 6,473 times, a write during a row write that covers the entry
+6,601 times, and a lookup of an entry being written 12,502 times. Each
+case gives the release 1.0 result. A lookup reads the entry as it was
+before the edge, a write in the cycle of a clear wins over it, and the
+covered entries are taken from the fields before a write. Every gated
+control register keeps its asynchronous reset, so each reset alone and
+both together, asserted with gated registers in mid-update, give the
+release 1.0 outputs. Every clear (``prepare``, ``clear``, ``pending_q`` and
+the covered-entry clear) is in its gate's enable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 4
+     - The beat pointer, message pointer and issue gates of the egress
+       read side open on ``issue`` or ``start``, which contain ``eg_tready``
+       (510 ps of input delay in the 1,280 ps ``mac_clk`` period) and, for
+       ``start``, a pointer compare. The enable is needed earlier than at a
+       flop by the insertion delay below each gate.
+     - medium
+     - None needed: after the tree these enables have +499 ps or more at
+       SS with 47 ps to 84 ps of insertion below their gates.
+     - ``make gate-enables`` at the tree, and sign-off's setup at SS
+   * - 5
+     - The 17 gates of the egress write side open on ``publish``, about
+       ten levels of logic across the egress writer and the write side
+       into the roots of 17 subtrees.
+     - low
+     - None needed: +172 ps or more at SS after the tree.
+     - ``make gate-enables`` at the tree, and sign-off's setup at SS
+   * - 6
+     - The offset allocator's entry gate (eight type compares and an OR)
+       and the configuration unit's command gate (through the fetch's
+       ``can_issue`` sum) have the deepest enables of the other new gates.
+     - low
+     - None needed: +185 ps and +126 ps at SS after the tree.
+     - ``make gate-enables`` at the tree, and sign-off's setup at SS
+   * - 7
+     - Each directory entry's gate also opens for a row write that covers
+       the entry, so its 43 field flops keep their hold mux (2,752 a lane),
+       as in release 1.0.
+     - low
+     - Open. A gate for the fields alone, opened by the write, would take
+       the muxes out for 64 more gates a lane. Release 1.1 keeps the muxes.
+     - Cell count of the next synthesis
+   * - 8
+     - The specification said that a gate sits at each enabled pipeline
+       stage, which no longer describes per-entry and per-instance gates,
+       a check pipeline that stops between commands or record fields that
+       load only while the fetch is idle.
+     - low
+     - The specification (Floorplan and clocking, Clock gates) lists
+       every gate with its enable and flops, and every ungated register
+       group with its reason.
+     - ``make clock-gating``, which holds every ungated flop to that list
+
+The enable slacks above are from ``make gate-enables`` on the layout of
+commit ``4351527`` after the tree, before routing. The worst enable of any
+gate there is release 1.0's crossbar load gate at +27.9 ps. The review did
+not run synthesis, layout, equivalence, mutants, coverage, the scan shift
+through the stitched chains or the four-state check, which ``make
+signoff`` runs, and its unit miters draw inputs that ignore the units'
+protocols, so long legal sequences are covered only by the top miter.

@@ -1,0 +1,201 @@
+#!/usr/bin/env python3
+"""Write a miter testbench for each unit that the clock gating change touched.
+
+Each bench runs the gated unit beside its release 1.0 copy on the same random inputs,
+resets included, and compares every output after every clock edge.
+"""
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+BASE_COMMIT = "594fc2a"
+UNITS = ["template_directory", "config_unit", "descriptor_fetch", "byte_aligner",
+         "group_drain", "offset_allocator", "egress_read", "egress_write"]
+
+# Stimulus adjustments, applied after the random draw of every input
+STIMULUS = {
+    "config_unit": """
+      command_valid = ($urandom_range(0, 3) != 0);
+      command_data[7:0] = 8'($urandom_range(0, 3));
+      command_data[22:16] = 7'($urandom_range(0, 3));
+      command_data[135:128] = 8'($urandom_range(0, 8));
+      command_data[143:136] = 8'($urandom_range(1, 4));
+      command_data[151:144] = 8'($urandom_range(1, 8));
+      command_data[159:152] = 8'($urandom_range(0, 24));
+      command_data[167:160] = 8'($urandom_range(0, 3));
+      // a row that every rule accepts, one copy slot of 8 bytes into beat 0 with a block of 8
+      if ($urandom_range(0, 3) != 0) ram_rdata = 128'h0800_0800;
+""",
+    "template_directory": """
+      write_enable = ($urandom_range(0, 3) == 0);
+      invalidate_enable = ($urandom_range(0, 3) == 0);
+      write_index = 6'($urandom_range(0, 3));
+      lookup_index = 6'($urandom_range(0, 3));
+      record_index = 6'($urandom_range(0, 3));
+      write_first = 7'($urandom_range(0, 6));
+      invalidate_row = 7'($urandom_range(0, 8));
+""",
+    "offset_allocator": """
+      clear = ($urandom_range(0, 15) == 0);
+      open_take = ($urandom_range(0, 3) == 0);
+      entry_take = !open_take && ($urandom_range(0, 1) == 0);
+      last_take = ($urandom_range(0, 15) == 0);
+      item_block = 6'($urandom_range(0, 32));
+""",
+    "group_drain": """
+      prepare = ($urandom_range(0, 31) == 0);
+      instance_total = 4'($urandom_range(0, 8));
+      entry_total = 9'($urandom_range(0, 20));
+""",
+    "byte_aligner": """
+      prepare = ($urandom_range(0, 15) == 0);
+""",
+    "egress_read": """
+      core_up = ($urandom_range(0, 15) != 0);
+      core_ack = ($urandom_range(0, 15) == 0);
+""",
+    "egress_write": """
+      mac_up = ($urandom_range(0, 15) != 0);
+      mac_ack = ($urandom_range(0, 15) == 0);
+""",
+}
+
+# Events counted in the gated copy, to show that the bench reached them
+COVERS = {
+    "template_directory": {
+        "write_meets_clear": "new_unit.write_enable && new_unit.invalidate_q && new_unit.covers_q[new_unit.write_index]",
+        "write_during_row_write": "new_unit.write_enable && new_unit.invalidate_enable && new_unit.covers[new_unit.write_index]",
+        "lookup_of_written_entry": "new_unit.write_enable && new_unit.write_index == new_unit.lookup_index",
+        "lookup_of_cleared_entry": "new_unit.invalidate_q && new_unit.covers_q[new_unit.lookup_index]",
+    },
+    "config_unit": {
+        "check_done_pass": "new_unit.check_done && !new_unit.failed_q",
+        "check_done_fail": "new_unit.check_done && new_unit.failed_q",
+        "row_write": "new_unit.invalidate_enable",
+    },
+    "descriptor_fetch": {"start_message": "new_unit.start_message", "config_record": "new_unit.start_config"},
+    "byte_aligner": {"advance": "new_unit.advance", "produce": "new_unit.produce"},
+    "group_drain": {"take_header": "new_unit.take_header", "take_entry": "new_unit.take_entry"},
+    "offset_allocator": {"open_accept": "new_unit.open_accept", "entry_write": "new_unit.entry_write",
+                         "header_load": "new_unit.header_load"},
+    "egress_read": {"start": "new_unit.start", "issue": "new_unit.issue", "clear": "new_unit.clear"},
+    "egress_write": {"publish": "new_unit.publish", "clear": "new_unit.clear"},
+}
+
+PORT = re.compile(r"^\s*(input|output)\s+logic\s*((?:\[[^\]]+\])*)\s*(\w+)\s*,?\s*$")
+
+
+def width(dims):
+    total = 1
+    for high, low in re.findall(r"\[(\d+):(\d+)\]", dims):
+        total *= int(high) - int(low) + 1
+    return total
+
+
+def ports(text):
+    header = text.split(");", 1)[0]
+    found = []
+    for line in header.splitlines():
+        match = PORT.match(line.split("//")[0])
+        if match:
+            found.append((match.group(1), width(match.group(2)), match.group(3)))
+    return found
+
+
+def bench(unit, unit_ports):
+    lines = [f"// Miter of the gated {unit} against release 1.0", "", "`timescale 1ns/1ps", "",
+             f"module {unit}_miter;", "",
+             "  localparam int CYCLES = 200000;", "",
+             "  logic clk = 1'b0;", "  logic rst_n = 1'b0;", "  logic scan_en = 1'b0;"]
+    for direction, bits, name in unit_ports:
+        if name in ("clk", "rst_n", "scan_en"):
+            continue
+        if direction == "input":
+            lines.append(f"  logic [{bits - 1}:0] {name};")
+        else:
+            lines.append(f"  logic [{bits - 1}:0] {name}_new;")
+            lines.append(f"  logic [{bits - 1}:0] {name}_base;")
+    lines += ["", "  always #0.5 clk = ~clk;", ""]
+    for copy in ("new", "base"):
+        module = unit if copy == "new" else f"{unit}_base"
+        connections = []
+        for direction, _, name in unit_ports:
+            if name == "scan_en" and copy == "base":
+                continue
+            signal = name if direction == "input" or name in ("clk", "rst_n", "scan_en") else f"{name}_{copy}"
+            connections.append(f"    .{name}({signal})")
+        lines.append(f"  {module} {copy}_unit (")
+        lines.append(",\n".join(connections))
+        lines.append("  );")
+        lines.append("")
+    lines += ["  function automatic logic [1023:0] draw();",
+              "    for (int i = 0; i < 32; i++) draw[32 * i +: 32] = $urandom;",
+              "  endfunction", ""]
+    lines += ["  task automatic randomize_inputs();"]
+    for direction, bits, name in unit_ports:
+        if direction != "input" or name in ("clk", "rst_n", "scan_en"):
+            continue
+        if bits <= 7:
+            lines.append(f"    {name} = ($urandom_range(0, 1) == 0) ? {bits}'($urandom_range(0, 3)) : {bits}'(draw());")
+        else:
+            lines.append(f"    {name} = {bits}'(draw());")
+    lines.append(STIMULUS.get(unit, ""))
+    lines += ["  endtask", ""]
+    covers = COVERS.get(unit, {})
+    for label in covers:
+        lines.append(f"  int cover_{label} = 0;")
+    lines += ["  int mismatches = 0;", "  int resets = 0;", ""]
+    lines += ["  // Compare every output just before the next edge",
+              "  task automatic compare(int cycle);"]
+    for direction, _, name in unit_ports:
+        if direction == "output":
+            lines.append(f"    if ({name}_new !== {name}_base) begin")
+            lines.append("      mismatches++;")
+            lines.append(f"      if (mismatches <= 10) $display(\"MISMATCH cycle %0d {name} gated %h release %h\", "
+                         f"cycle, {name}_new, {name}_base);")
+            lines.append("    end")
+    lines += ["  endtask", ""]
+    lines += ["  initial begin",
+              "    randomize_inputs();",
+              "    repeat (3) @(posedge clk);",
+              "    #0.2 rst_n = 1'b1;",
+              "    for (int cycle = 0; cycle < CYCLES; cycle++) begin",
+              "      @(negedge clk);",
+              "      if (rst_n) compare(cycle);",
+              "      randomize_inputs();",
+              "      // assert the reset at a random point of the cycle, then release it after a few edges",
+              "      if (rst_n && $urandom_range(0, 999) == 0) begin",
+              "        resets++;",
+              "        #0.3 rst_n = 1'b0;",
+              "        repeat ($urandom_range(1, 3)) @(posedge clk);",
+              "        #0.2 rst_n = 1'b1;",
+              "      end",
+              "      @(posedge clk);"]
+    for label, expression in covers.items():
+        lines.append(f"      if (rst_n && ({expression})) cover_{label}++;")
+    lines += ["    end"]
+    for label in covers:
+        lines.append(f"    $display(\"cover {label} %0d\", cover_{label});")
+    lines += [f"    $display(\"{unit}: %0d cycles, %0d resets, %0d mismatches\", CYCLES, resets, mismatches);",
+              "    if (mismatches == 0) $display(\"MITER PASS\"); else $display(\"MITER FAIL\");",
+              "    $finish;",
+              "  end", "", "endmodule", ""]
+    return "\n".join(lines)
+
+
+def main():
+    out = Path(sys.argv[1])
+    out.mkdir(parents=True, exist_ok=True)
+    for unit in UNITS:
+        new_text = Path(f"rtl/{unit}.sv").read_text()
+        base_text = subprocess.run(["git", "show", f"{BASE_COMMIT}:rtl/{unit}.sv"], check=True,
+                                   capture_output=True, text=True).stdout
+        base_text = re.sub(rf"\bmodule\s+{unit}\b", f"module {unit}_base", base_text, count=1)
+        (out / f"{unit}_base.sv").write_text(base_text)
+        (out / f"{unit}_miter.sv").write_text(bench(unit, ports(new_text)))
+        print(f"wrote {unit}_miter.sv")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,38 @@
+#!/bin/sh
+# Show that the miter and the scan gate bench fail on faulty gates
+#
+# The first mutant drops the clear from the beat pointer gate of the egress read side, so a clear no
+# longer reaches the pointer. The miter must report mismatches.
+
+set -e
+cd "$(dirname "$0")/../.."
+mutant=build/gating/mutant_rtl
+
+# Copy the RTL and break one enable
+rm -rf $mutant
+mkdir -p $mutant
+cp rtl/*.sv $mutant/
+sed -i 's/\.enable(clear || issue)/.enable(issue)/' $mutant/egress_read.sv
+grep -q '\.enable(issue), .test_enable(scan_en), .gated_clk(beat_clk)' $mutant/egress_read.sv
+
+# Run the miter on the mutant and expect a failure
+echo "running the miter on the mutant"
+if MITER_RTL=$mutant MITER_BUILD=build/gating/mutant sh tests/gating/run_miters.sh egress_read; then
+  echo "mutant not caught"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+echo "mutant caught"
+
+# Tie one directory gate's test enable low and expect the scan gate bench to fail
+echo "running the scan gate bench on a gate without scan_en"
+cp rtl/template_directory.sv $mutant/template_directory.sv
+sed -i 's/\.test_enable(scan_en), \.gated_clk(entry_clk)/.test_enable(1'"'"'b0), .gated_clk(entry_clk)/' $mutant/template_directory.sv
+grep -q "test_enable(1'b0)" $mutant/template_directory.sv
+if SCAN_RTL=$mutant SCAN_BUILD=build/gating/scan_mutant sh tests/gating/run_scan_gates.sh; then
+  echo "closed gate not caught"
+  echo "1 passed, 1 failed"
+  exit 1
+fi
+echo "closed gate caught"
+echo "2 passed, 0 failed"
