@@ -75,7 +75,7 @@ floorplan: $(PNR_DIR)/2_power_grid.odb
 
 place: $(PNR_DIR)/6_place.odb
 
-$(PNR_DIR)/1_floorplan.odb: $(NETLIST) $(FUNC_SDC) $(LAYOUT_COMMON) flow/1_floorplan.tcl flow/pin_sides.tcl
+$(PNR_DIR)/1_floorplan.odb: $(NETLIST) $(FUNC_SDC) $(LAYOUT_COMMON) flow/1_floorplan.tcl flow/pin_sides.tcl doc/pin_order.rst
 	mkdir -p $(PNR_DIR)
 	$(LAYOUT_RUN) -log $(PNR_DIR)/1_floorplan.log flow/1_floorplan.tcl
 

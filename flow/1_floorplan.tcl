@@ -234,9 +234,49 @@ foreach row [$block getRows] {
 }
 puts "taps: $added added in short rows"
 
-# Place the pins by side
-source $flow_dir/pin_sides.tcl
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 0.096 -corner_avoidance 2
+# Place the pins by side, or where the frozen pin order puts them
+# The placer of pins follows the netlist, so a changed netlist had moved 256 west pins by up to 10 um.
+if {$frozen_pins eq "none"} {
+  source $flow_dir/pin_sides.tcl
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 0.096 -corner_avoidance 2
+} else {
+  set listed [dict create]
+  set stream [open $frozen_pins]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^(\S+)\s+(west|east|north|south)\s+([\d.]+)\s+(M\d+)\s+([\d.]+)\s*$} $line -> name edge position layer width]} {
+      dict set listed $name [list $edge $position $layer $width]
+    }
+  }
+  close $stream
+  set die [$block getDieArea]
+  set die_width [um [$die xMax]]
+  set die_height [um [$die yMax]]
+  set depth 0.084
+  set placed 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {![dict exists $listed $name]} {
+      error "pins: $name is not in $frozen_pins"
+    }
+    lassign [dict get $listed $name] edge position layer width
+    switch $edge {
+      west {set location [list [expr {$depth / 2}] $position]; set size [list $depth $width]}
+      east {set location [list [expr {$die_width - $depth / 2}] $position]; set size [list $depth $width]}
+      north {set location [list $position [expr {$die_height - $depth / 2}]]; set size [list $width $depth]}
+      south {set location [list $position [expr {$depth / 2}]]; set size [list $width $depth]}
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size
+    dict unset listed $name
+    incr placed
+  }
+  if {[dict size $listed] > 0} {
+    error "pins: [dict size $listed] listed pins have no port, such as [lindex [dict keys $listed] 0]"
+  }
+  puts "pins: $placed placed from [file tail $frozen_pins]"
+}
 
 # Keep signals on M2 to M7
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -63,6 +63,9 @@ set macro_halo 1.0
 set min_channel 8.0
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
+# The pins stand where release 1.0 put them, as the committed pin order lists them; FROZEN_PINS=none
+# places them afresh by side
+set frozen_pins [setting FROZEN_PINS $project_dir/doc/pin_order.rst]
 set signal_layers M2-M7
 set clock_layers M5-M7
 set top_signal_layer M7
