@@ -166,7 +166,7 @@ timing_summary cts_built
 # Repair slew, setup and hold at every corner of both modes
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
 

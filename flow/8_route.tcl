@@ -29,8 +29,8 @@ if {$worst_setup < $route_setup_floor} {
 # Repair what the routes moved, and update their routes
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
