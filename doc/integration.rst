@@ -221,12 +221,21 @@ netlist, keep the block's own bounds on the crossing paths (the
 than a clock group, which would remove them.
 
 Each clock has one tree built from LVT buffers, with wires on M5 to M7, and
-its clock gates are ``ICGx3_ASAP7_75t_L`` cells (74 on the final layout).
+its clock gates are ``ICGx3_ASAP7_75t_L`` cells (288 on the final layout,
+286 on ``core_clk`` and 2 on ``mac_clk``).
 The clock-pin slew limit is 60 ps at every corner in both modes, stated in
 each mode's constraints as ``set_max_transition -clock_path``, and the tree
 is built to 50 ps to leave room for routing and extraction. Every input, the
 clock ports included, is timed as driven by a ``BUFx4_ASAP7_75t_L``, so your
 clock driver must give a slew at the port no worse than that cell would.
+
+Every register group that holds its value under an enable is clocked
+through a clock gate, and the gates pass every edge while ``scan_en`` is
+high. The specification (Floorplan and clocking, Clock gates) lists each
+gate with its enable, and each ungated register group with its reason.
+Because a gate sits at the root of its own subtree, the flops below it are
+clocked later than the gate by that subtree's insertion delay. That is
+part of the figures below, so you need not allow for it at the chip level.
 
 The macros' clock pins hang on the register tree. Each is driven alone by a
 copy of the nearest leaf buffer, placed at the macro's pin and fed from the
@@ -558,7 +567,7 @@ File                                         Contents
 ``order_encoder.physical.v``                 the same netlist with the fill and tap cells, for
                                              LVS
 ``order_encoder.CORNER.lib``                 timing view of the functional mode
-``order_encoder.CORNER.rcx_patterns.spef``   parasitics of the routed wires
+``order_encoder.CORNER.rcx_patterns.spef``   sign-off's parasitics of the routed wires
 ``order_encoder.CORNER.MODE.sdc``            stand-alone constraints of the mode at the corner
 ``pin_order.csv``, ``pin_order.rst``         every signal pin with its edge, position, layer
                                              and width (also the Stitchwort-ENC pin order
@@ -611,10 +620,12 @@ extraction and differ only a little. They are not slow and fast RC corners.
 The macros' power in the drop analyses is the stated figure per macro on
 top of the typical Liberty power, which is itself an estimate.
 
-Sign-off extracts the same layout with the same rules file
-but with its own extraction settings. On the layout that the hand-off run
-record describes this gave about 6 ps more setup slack at SS. The
-comparison has not been repeated on the current layout.
+The SPEF files are sign-off's own parasitics of the released layout,
+extracted with that rules file and sign-off's via resistances, and the
+timing views are written on them. The hand-off checks that sign-off's
+report names the same final DEF before it takes them. Release 1.0's views
+came from an extraction of their own that left out the via resistances,
+and read up to 5.3 ps more ``core_clk`` setup slack at SS than sign-off.
 
 What was not run
 ----------------
