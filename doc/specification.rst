@@ -699,7 +699,7 @@ cleared or loaded by another event has that event in its gate's enable.
 Asynchronous resets act whatever the gate does.
 
 A gate is clocked ahead of its registers by the insertion delay of the
-subtree below it (60 ps to 175 ps at the slow corner), and its enable
+subtree below it (about 45 ps to 190 ps at the slow corner), and its enable
 loses that much setup slack. Each enable is therefore computed from
 registers through a few levels of logic. ``make gate-enables`` reports
 every gate's enable slack and the insertion delay below it on a layout

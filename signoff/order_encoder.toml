@@ -58,7 +58,7 @@ reason = "egress buffer pointers in Gray code and the reset handshake flags, eac
 
 [[crossing]]
 scheme = "qualified"
-from = ["g_lane[*].u_lane.u_egress.u_write.entry_bytes"]
+from = ["g_lane[*].u_lane.u_egress.u_write.g_entry[*].entry_q"]
 reason = "message FIFO entries, written on core_clk before the Gray write pointer moves past them and read on mac_clk only at an entry that the synchronized write pointer shows as written"
 
 # Goals of the power recovery by clock gating (README, Release 1.1), beside the locked limits
