@@ -95,3 +95,23 @@ same sources gave::
 
 The same three mutants survive there. Sign-off does not decide them on the
 whole block, so they stay on record as proved unseen rather than killed.
+
+Release 1.1
+-----------
+
+The clock gating of release 1.1 rewrote the aligner's output and
+accumulator registers behind gates, so the two aligner mutants moved. The
+end-mask change now sits at ``rtl/byte_aligner.sv`` line 99, and the
+output load condition held true became the output gate's enable held true
+(line 113, ``.enable(1'b1)``). ``scripts/survivors.py`` and the aligner
+jobs in ``tests/formal`` follow them, and the jobs read the clock gate and
+a model of its cell with the clock as a signal (multiclock) and doubled
+depths. ``make survivor-proofs`` proves all three on the gated RTL, and
+``tests/test_survivors.py`` still sees the weakened end-mask proof fail.
+
+Sign-off draws its mutants from the design, so the gated RTL got another
+draw. In the seventh sign-off (commit ``e1a48ba``) the mutant check passed
+with 29 of 30 caught and one proved equivalent in all logic, and 20 of 20
+caught in control logic with one proved equivalent. Mutant 3 was the only
+survivor. The two aligner mutants were not drawn, and six of the drawn
+mutants changed a clock gate's enable or clock, all of them caught.

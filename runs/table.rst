@@ -11,7 +11,10 @@ not, and sign-off found it 21 ps short there. Run 10 was stopped after the
 clock tree, so its row gives that stage's placement estimates. The second
 11 ECO row is the ECO with the spread scan enable leaves strengthened, whose
 layout the fifth and sixth sign-offs and the release run rebuilt from
-empty folders; the sixth and the release run gave SIGNOFF PASS.
+empty folders; the sixth and the release run gave SIGNOFF PASS. Runs 12 to
+16 take the clock-gated RTL of release 1.1 onto the frozen outline (run
+record Layout of the clock-gated design), and run 16's layout is the one
+that the seventh sign-off rebuilt.
 
 =====  ==============  ===========  ======  ========  ============  =======  =======  =================================
 Run    Stage reached   Setup (SS)   TNS     Hold      Global route  Markers  Area     Record
@@ -39,4 +42,9 @@ Run    Stage reached   Setup (SS)   TNS     Hold      Global route  Markers  Are
 11 ECO GDS             +56.5 ps     0       +10.0 ps  n/a           0        51.7%    Fourth sign-off, empty build
 11 ECO GDS             +56.8 ps     0       +10.0 ps  n/a           0        51.7%    Sixth sign-off, scan enable leaves
 11 ECO GDS             +56.8 ps     0       +10.0 ps  n/a           0        51.7%    Release 1.0
+12 ECO final DEF       +36.5 ps     0       +10.0 ps  not kept      0        n/a      Clock-gated layout, two units
+13 ECO final DEF       +53.6 ps     0       +11.1 ps  not kept      0        n/a      Clock-gated layout, reset
+14 ECO GDS             +54.1 ps     0       +9.8 ps   113           0        52.1%    Clock-gated layout, pins moved
+15 ECO final DEF       +24.2 ps     0       +10.6 ps  not kept      0        51.9%    Clock-gated layout, pins frozen
+16 ECO GDS             +86.5 ps     0       +10.4 ps  119           0        52.2%    Clock-gated layout, setup margin
 =====  ==============  ===========  ======  ========  ============  =======  =======  =================================
