@@ -97,6 +97,8 @@ proc tree_leaves {net} {
 # gets the registers' latency without loading their leaf. A copy beside the leaf gave the 25 fF pin twice
 # the slew. Where the leaf is far, a strong repeater beside it drives the wire to the copy, because the
 # stretched feed nets of the sparse mac_clk tree reached 87 ps; those macros are clocked one stage later.
+# A copy is at least a BUFx12: behind the clock gates the free tree has small leaves, and x4 copies gave
+# their macro pins 84.6 ps at sign-off.
 set hung 0
 set repeated 0
 foreach entry $macro_clocks {
@@ -132,7 +134,11 @@ foreach entry $macro_clocks {
     set feed $repeater_net
     incr repeated
   }
-  set buffer [odb::dbInst_create $block [$best getMaster] "clkbuf_macro_$hung"]
+  set copy_master [$best getMaster]
+  if {[lsearch $clock_buffers [$copy_master getName]] < [lsearch $clock_buffers $macro_clock_buffer]} {
+    set copy_master [[ord::get_db] findMaster $macro_clock_buffer]
+  }
+  set buffer [odb::dbInst_create $block $copy_master "clkbuf_macro_$hung"]
   set pin_net [odb::dbNet_create $block "clknet_macro_$hung"]
   $pin_net setSigType CLOCK
   [$buffer findITerm A] connect $feed
@@ -141,7 +147,7 @@ foreach entry $macro_clocks {
   set box [$inst getBBox]
   set gap [dbu 2.0]
   if {$pin_x < ([$box xMin] + [$box xMax]) / 2} {
-    set buffer_x [expr {[$box xMin] - $gap - [[$best getMaster] getWidth]}]
+    set buffer_x [expr {[$box xMin] - $gap - [$copy_master getWidth]}]
   } else {
     set buffer_x [expr {[$box xMax] + $gap}]
   }
