@@ -104,6 +104,16 @@ foreach net [$block getNets] {
   dict set layout_nets [plain [$net getName]] [list $length $loads]
 }
 
+# Count the outputs on no net at all, which the timer lists as bare drivers too
+# Synthesis leaves some adders' sum outputs unconnected where only the carry is read.
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" && [$iterm isOutputSignal]} {
+      incr unloaded_drivers
+    }
+  }
+}
+
 # Match the parasitics to the layout, net by net
 # A SPEF of another layout names other nets, or puts its capacitance on other wires. The total capacitance of
 # a net follows its routed length closely in the layout that it was extracted from, so a low correlation of the
