@@ -95,12 +95,18 @@ def main():
 
     # Move a command pin to the east edge
     pin_lines = list(lines)
+    # The floorplan places the pins FIXED where the pin order puts them; a placer would write PLACED
     start = next(i for i, line in enumerate(pin_lines) if line.strip().startswith("- cmd_tdata[5] "))
+    moved = False
     for index in range(start, start + 6):
-        if "PLACED" in pin_lines[index]:
-            pin_lines[index] = re.sub(r"PLACED \( \d+ (\d+) \) \w+", rf"PLACED ( {die_width - 42} \1 ) N",
-                                      pin_lines[index])
+        if "PLACED" in pin_lines[index] or "FIXED" in pin_lines[index]:
+            line = re.sub(r"(PLACED|FIXED) \( \d+ (\d+) \) \w+", rf"\1 ( {die_width - 42} \2 ) N",
+                          pin_lines[index])
+            moved = line != pin_lines[index]
+            pin_lines[index] = line
             break
+    if not moved:
+        raise SystemExit("test: cmd_tdata[5] has no placement line to move")
     cases.append(("command pin on the east edge", write_def("pin", pin_lines), None, "pin_sides",
                   "cmd_tdata[5] on east"))
 
