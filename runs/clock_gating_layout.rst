@@ -81,6 +81,21 @@ below a gate is 39.0 ps against the 50 ps build target. On the final
 layout with global-route estimates the worst enable has +103.4 ps, the
 deepest subtree is 192 ps, and the worst slew below a gate 42.1 ps.
 
+Macro clock copies
+------------------
+
+The seventh sign-off (run record Seventh sign-off, on the clock-gated
+layout) read 84.6 ps of slew at SS on macro clock pins in the clock tree
+check, against the 60 ps limit of the constraints. The tree stage hangs
+each macro clock pin on a copy of a nearby leaf buffer, and behind the
+clock gates the free tree ends in smaller leaves than in release 1.0, so
+several copies were BUFx4 cells driving a 25 fF pin. Each copy is now at
+least a BUFx12 (commit ``54613a6``). Run 17 read no clock pin over 50 ps at
+SS after the tree, +59.4 ps of setup at SS and +10.0 ps of hold at FF there,
+and after the ECO +79.8 ps of setup and +10.4 ps of hold, with no router
+marker. Its layout (final DEF sha256 ``b65ab42c``) is the one that the
+eighth sign-off built from an empty build.
+
 Runs
 ----
 
@@ -94,10 +109,14 @@ Run    Commit    Change                            Setup (SS)  Hold      Overflo
 14     4351527   every gate                        +54.1 ps    +9.8 ps   113       0        52.1%
 15     5ed258d   pins from the pin order           +24.2 ps    +10.6 ps  not kept  0        51.9%
 16     e1a48ba   setup margin of 55 ps             +86.5 ps    +10.4 ps  119       0        52.2%
+17     fb08fdb   macro clock copies at least       +79.8 ps    +10.4 ps  140       0        52.1%
+                 BUFx12
 =====  ========  ================================  ==========  ========  ========  =======  ======
 
 Runs 12 and 13 ran in the working build, whose logs the later runs
 replaced, so only the figures noted at the time are left. Run 14's
 sign-off was stopped after its pin order failed, and run 15's after its
 layout showed +24.2 ps, so neither gave sign-off figures. Run 16's
-layout is the one that the seventh sign-off rebuilt from an empty build.
+layout is the one that the seventh sign-off rebuilt from an empty build,
+and run 17's the one of the eighth sign-off, which ran it in its own empty
+build.

@@ -12,9 +12,9 @@ clock tree, so its row gives that stage's placement estimates. The second
 11 ECO row is the ECO with the spread scan enable leaves strengthened, whose
 layout the fifth and sixth sign-offs and the release run rebuilt from
 empty folders; the sixth and the release run gave SIGNOFF PASS. Runs 12 to
-16 take the clock-gated RTL of release 1.1 onto the frozen outline (run
-record Layout of the clock-gated design), and run 16's layout is the one
-that the seventh sign-off rebuilt.
+17 take the clock-gated RTL of release 1.1 onto the frozen outline (run
+record Layout of the clock-gated design), run 16's layout is the one
+that the seventh sign-off rebuilt, and run 17's the one of the eighth.
 
 =====  ==============  ===========  ======  ========  ============  =======  =======  =================================
 Run    Stage reached   Setup (SS)   TNS     Hold      Global route  Markers  Area     Record
@@ -47,4 +47,5 @@ Run    Stage reached   Setup (SS)   TNS     Hold      Global route  Markers  Are
 14 ECO GDS             +54.1 ps     0       +9.8 ps   113           0        52.1%    Clock-gated layout, pins moved
 15 ECO final DEF       +24.2 ps     0       +10.6 ps  not kept      0        51.9%    Clock-gated layout, pins frozen
 16 ECO GDS             +86.5 ps     0       +10.4 ps  119           0        52.2%    Clock-gated layout, setup margin
+17 ECO GDS             +79.8 ps     0       +10.4 ps  140           0        52.1%    Clock-gated layout, macro clock copies
 =====  ==============  ===========  ======  ========  ============  =======  =======  =================================
