@@ -164,7 +164,8 @@ def read_netlist(path):
     return netlist
 
 
-def read_power_table(path):
+def read_power_table(path, negative_internal):
+    """Read sign-off's power of every instance, in mW; negative_internal[0] counts negative internal powers."""
     table = {}
     try:
         handle = open(path)
@@ -182,8 +183,18 @@ def read_power_table(path):
                 power = [float(value) for value in fields[2:]]
             except ValueError:
                 raise Failure(f"{path} line {number}: a power that is not a number: '{line.strip()[:100]}'")
-            if any(value != value or value < 0 for value in power):
-                raise Failure(f"{path} line {number}: a power that is negative or not a number: '{line.strip()[:100]}'")
+            if any(value != value or abs(value) == float("inf") for value in power):
+                raise Failure(f"{path} line {number}: a power that is not a finite number: '{line.strip()[:100]}'")
+            # Internal power may be below zero where a cell's Liberty tables give back charge on a
+            # transition; switching and leakage power may not, and the total is their sum (to the
+            # table's single-precision rounding, a few parts in 10^8)
+            internal, switching, leakage, total = power
+            if switching < 0 or leakage < 0:
+                raise Failure(f"{path} line {number}: a negative switching or leakage power: '{line.strip()[:100]}'")
+            if abs(internal + switching + leakage - total) > 1e-6 * abs(total) + 1e-15:
+                raise Failure(f"{path} line {number}: the total is not the sum of its parts: '{line.strip()[:100]}'")
+            if internal < 0:
+                negative_internal[0] += 1
             if fields[0] in table:
                 raise Failure(f"{path} line {number}: instance {fields[0]} appears twice")
             table[fields[0]] = (fields[1], power[3] * 1e3)
@@ -407,8 +418,10 @@ def main():
     progress(f"{len(netlist.cells):,} instances, {physical:,} of them physical cells (fill, taps), "
              f"{len(netlist.drivers):,} driven nets, {time.monotonic() - started:.0f} s")
     progress(f"reading the power table {args.power}")
-    table = read_power_table(args.power)
-    progress(f"{len(table):,} rows, {time.monotonic() - started:.0f} s")
+    negative_internal = [0]
+    table = read_power_table(args.power, negative_internal)
+    progress(f"{len(table):,} rows, {negative_internal[0]:,} of them with a negative internal power, "
+             f"{time.monotonic() - started:.0f} s")
     patterns = None if args.baseline else read_spec_table(args.spec)
     if patterns is not None:
         progress(f"{len(patterns)} rows in the specification's table '{SPEC_TITLE}'")

@@ -185,6 +185,37 @@ class ClockGating(unittest.TestCase):
         folder = self.build("not_a_number", edit_table=edit)
         self.assert_fails(self.run_script(folder), "line 6: a power that is not a number")
 
+    def test_negative_internal_power_counts(self):
+        # Liberty internal power may be below zero; the row stays, and the total is the sum
+        def edit(table):
+            fields = table[5].split("\t")
+            internal, switching, leakage = -1e-9, float(fields[3]), float(fields[4])
+            fields[2], fields[5] = repr(internal), repr(internal + switching + leakage)
+            return table[:5] + ["\t".join(fields)] + table[6:]
+
+        run = self.run_script(self.build("negative_internal", power_offset_mw=-1e-6, edit_table=edit))
+        self.assertEqual(run.returncode, 0, run.stdout + run.stderr)
+        self.assertIn("1 of them with a negative internal power", run.stdout + run.stderr)
+
+    def test_negative_leakage_fails(self):
+        def edit(table):
+            fields = table[5].split("\t")
+            fields[4] = "-1e-07"
+            fields[5] = repr(float(fields[2]) + float(fields[3]) - 1e-07)
+            return table[:5] + ["\t".join(fields)] + table[6:]
+
+        folder = self.build("negative_leakage", edit_table=edit)
+        self.assert_fails(self.run_script(folder), "line 6: a negative switching or leakage power")
+
+    def test_total_not_the_sum_fails(self):
+        def edit(table):
+            fields = table[5].split("\t")
+            fields[5] = repr(float(fields[5]) * 1.01)
+            return table[:5] + ["\t".join(fields)] + table[6:]
+
+        folder = self.build("total_not_sum", edit_table=edit)
+        self.assert_fails(self.run_script(folder), "line 6: the total is not the sum of its parts")
+
     def test_low_share_fails(self):
         folder = self.build("low_share", lines=design(gated=4, ungated=(("g_lane[0].u_lane.u_sessions", 5),)))
         run = self.run_script(folder)
