@@ -95,13 +95,15 @@ $(PNR_DIR)/6_place.odb: $(PNR_DIR)/5_scan_stitch.odb flow/6_place.tcl $(FUNC_SDC
 	$(LAYOUT_RUN) -log $(PNR_DIR)/6_place.log flow/6_place.tcl
 
 # Enable slack of every clock gate against the insertion delay below it, at the slow corner after the tree
-# (GATE_STAGE=7_cts) or on a later stage
+# (GATE_STAGE=7_cts) or on a later stage, on the layout tool's estimates; on the final layout
+# (GATE_STAGE=10_eco) GATE_SPEF may name sign-off's slow-corner parasitics of that layout instead
+GATE_SPEF ?=
 GATE_STAGE ?= 7_cts
 
 .PHONY: gate-enables
 
 gate-enables: $(PNR_DIR)/$(GATE_STAGE).odb flow/gate_enables.tcl
-	GATE_STAGE=$(GATE_STAGE) $(LAYOUT_RUN) -log $(PNR_DIR)/gate_enables_$(GATE_STAGE).log flow/gate_enables.tcl > /dev/null
+	GATE_STAGE=$(GATE_STAGE) GATE_SPEF=$(GATE_SPEF) $(LAYOUT_RUN) -log $(PNR_DIR)/gate_enables_$(GATE_STAGE).log flow/gate_enables.tcl > /dev/null
 	grep '^gate_enables:' $(PNR_DIR)/gate_enables_$(GATE_STAGE).log
 
 ir-estimate: $(PNR_DIR)/2_power_grid.odb flow/ir_estimate.tcl $(FUNC_SDC)

@@ -9,10 +9,20 @@ read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 source $rc_script
 set_wire_rc -clock -layer M5
-if {[regexp {^(8_route|9_finish|10_eco)$} $stage]} {
+# On the final layout, sign-off's extracted parasitics of the slow corner may stand in for the estimates
+set spef [setting GATE_SPEF ""]
+if {$spef ne ""} {
+  if {$stage ne "10_eco"} {
+    error "GATE_SPEF is extracted from the final layout, and GATE_STAGE is $stage"
+  }
+  read_spef $spef
+  set parasitics "parasitics $spef"
+} elseif {[regexp {^(8_route|9_finish|10_eco)$} $stage]} {
   estimate_parasitics -global_routing
+  set parasitics "global-route estimates"
 } else {
   estimate_parasitics -placement
+  set parasitics "placement estimates"
 }
 
 # Collect the registers below a gate, through the tree's buffers
@@ -66,7 +76,7 @@ close $report
 set worst [lindex [lsort -real -index 5 $rows] 0]
 set deepest [lindex [lsort -real -decreasing -index 3 $rows] 0]
 set slowest [lindex [lsort -real -decreasing -index 4 $rows] 0]
-puts [format "gate_enables: %d gates at %s, slow corner" [llength $rows] $stage]
+puts [format "gate_enables: %d gates at %s, slow corner, %s" [llength $rows] $stage $parasitics]
 puts [format "gate_enables: worst enable slack %.1f ps at %s" [lindex $worst 5] [lindex $worst 0]]
 puts [format "gate_enables: deepest subtree %.1f ps below %s" [lindex $deepest 3] [lindex $deepest 0]]
 puts [format "gate_enables: worst slew below a gate %.1f ps under %s" [lindex $slowest 4] [lindex $slowest 0]]
