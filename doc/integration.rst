@@ -39,8 +39,9 @@ straps on M5 and M6 and the M8 and M9 mesh do cross it, and signal wires may
 cross it on M5 to M7. Your monitor and its wiring must therefore stay on M1
 to M4. The keep-out touches the west and south edges of the outline, so you
 can reach it from outside the block on those layers. ``make final-checks``
-found no cell, macro or M1 to M4 shape in it on the layout of the sixth
-sign-off (commit ``a49a2fc``, final DEF sha256 ``041e21a9``).
+found no cell, macro or M1 to M4 shape in it on the layout of the eighth
+sign-off (commit ``fb08fdb``, final DEF sha256 ``b65ab42c``), as on release
+1.0's.
 
 Orientation and abutment
 ------------------------
@@ -104,7 +105,8 @@ its long side across the edge. West and east pins are on M4, north pins on
 M5, and neighbouring pins are at least 0.096 um apart, centre to centre (two
 tracks of the 0.048 um pitch). The table gives the spans measured in the DEF
 PINS section of the final layout of commit ``8b39eb1``, which the hand-off's
-``pin_order.csv`` matches pin for pin.
+``pin_order.csv`` matches pin for pin. Release 1.1 places every signal pin
+where the committed pin order puts it, so its pins are the same.
 
 =====================  ===========================  =====  =====  ============  ========================
 Interface              Ports                        Edge   Layer  Pins          Span along the edge (um)
@@ -169,6 +171,40 @@ Every strap is 1.6 um wide. You connect the chip's grid or bumps to the M9
 straps. Over the block, M8 and M9 hold only the block's mesh, so any wire of
 yours there must be a supply wire that lands on straps of its own net.
 
+Power
+~~~~~
+
+Sign-off puts the block's power on its workload (the sign-off bench's
+``workload`` run, both clocks at their periods, functional mode) at TT at
+162.5 mW (eighth sign-off, layout of commit ``fb08fdb``). Release 1.0 drew
+175.8 mW on the same workload; clock gating took 13.3 mW off the standard
+cells. By group, from ``make clock-gating`` on sign-off's power of every
+instance:
+
+=============================================  ========  ==========
+Group                                          Cells     mW at TT
+=============================================  ========  ==========
+macros, from their Liberty                     22        84.43
+macros, the stated figures that sign-off adds  22        52.00
+flops with no clock gate above them            2,513     3.50
+flops behind a clock gate                      28,592    6.74
+clock tree buffers                             2,642     6.46
+logic                                          96,267    4.62
+repair buffers                                 8,321     3.21
+hold buffers                                   12,469    0.86
+port buffers                                   945       0.56
+clock gates                                    288       0.14
+total (each macro once)                        152,059   162.51
+=============================================  ========  ==========
+
+The macros' 136.4 mW are estimates: their typical Liberty power plus a
+stated figure per macro (3 mW for each ``fakeram_256x64``, 2 mW for each
+128x64 macro). The figure leaves out glitch power, since the activity comes
+from a simulation without cell delays, and it is at TT only; leakage at SS
+is several times that at TT. A workload that keeps more of the gates open
+draws more: with every gate open, the flops behind gates and the gated
+subtrees would draw about what ungated ones do.
+
 Static drop
 ~~~~~~~~~~~
 
@@ -184,7 +220,11 @@ the egress stacks              under each pad                       macros' stat
 (``make ir-estimate``)                                                                           8.68 mV
 Sixth sign-off, layout of      every M9 strap along its whole       175.8 mW, simulated          0.40% (VDD),
 commit ``a49a2fc``             length                               workload at TT               0.39% (VSS),
-                                                                                                 2.82 mV and
+(release 1.0)                                                                                    2.82 mV and
+                                                                                                 2.75 mV
+Eighth sign-off, layout of     every M9 strap along its whole       162.5 mW, simulated          0.40% (VDD),
+commit ``fb08fdb``             length                               workload at TT               0.39% (VSS),
+(release 1.1)                                                                                    2.82 mV and
                                                                                                  2.75 mV
 =============================  ===================================  ===========================  =============
 
@@ -198,8 +238,9 @@ estimate was not repeated on the floorplan with the egress banks in two
 stacks. The macros drew 3 mW for each ``fakeram_256x64`` and 2 mW for each
 128x64 macro, on top of their Liberty power (estimates).
 
-The sixth sign-off's worst pins are a session table macro of lane 0 (VDD)
-and a descriptor store macro of lane 1 (VSS). The sign-off figure assumes an ideal supply at every
+In both sign-offs the worst pins are a session table macro of lane 0 (VDD)
+and a descriptor store macro of lane 1 (VSS), whose stated power does not
+change with clock gating, so the drop stayed where it was. The sign-off figure assumes an ideal supply at every
 M9 strap, so the drop of your grid and bumps down to those straps adds to
 it, and the 2% limit must be shared between the two. Your bumps should be no
 farther apart than 50 um on each rail over the block. A coarser bump grid
@@ -222,7 +263,7 @@ than a clock group, which would remove them.
 
 Each clock has one tree built from LVT buffers, with wires on M5 to M7, and
 its clock gates are ``ICGx3_ASAP7_75t_L`` cells (288 on the final layout,
-286 on ``core_clk`` and 2 on ``mac_clk``).
+280 on ``core_clk`` and 8 on ``mac_clk``).
 The clock-pin slew limit is 60 ps at every corner in both modes, stated in
 each mode's constraints as ``set_max_transition -clock_path``, and the tree
 is built to 50 ps to leave room for routing and extraction. Every input, the
@@ -238,12 +279,13 @@ clocked later than the gate by that subtree's insertion delay. That is
 part of the figures below, so you need not allow for it at the chip level.
 
 The macros' clock pins hang on the register tree. Each is driven alone by a
-copy of the nearest leaf buffer, placed at the macro's pin and fed from the
-same net, so the macro shares its registers' latency without loading their
-leaf. Where that leaf is more than 20 um from the pin, a
-``BUFx12_ASAP7_75t_L`` repeater beside the leaf drives the wire to the copy.
-Those macros (11 of the 32 clock pins on the final layout) are clocked about
-one stage later than the registers, about 45 ps at SS.
+copy of the nearest leaf buffer, at least a ``BUFx12_ASAP7_75t_L``, placed
+at the macro's pin and fed from the same net, so the macro shares its
+registers' latency without loading their leaf. Where that leaf is more than
+20 um from the pin, a ``BUFx12_ASAP7_75t_L`` repeater beside the leaf drives
+the wire to the copy. Those macros (20 of the 32 clock pins on the final
+layout of release 1.1) are clocked about one stage later than the
+registers.
 
 The table gives each tree's insertion delay from its clock port to the
 register and macro clock pins, and its skew as the spread between the
@@ -251,27 +293,29 @@ earliest and the latest of them. Each pin's delay is taken midway between
 its early and late arrival, without the derate. The sinks are the flops
 (30,319 on ``core_clk``, 786 on ``mac_clk``) and the macro clock pins (24
 and 8). The mean is over all those pins, and the last column gives the skew
-over the flops alone. The figures are from ``make clock-check`` in the sixth
-sign-off, on the layout of commit ``a49a2fc`` (final DEF sha256
-``041e21a9``) with sign-off's parasitics of that layout.
+over the flops alone. The figures are from ``make clock-check`` in the
+eighth sign-off, on the layout of commit ``fb08fdb`` (final DEF sha256
+``b65ab42c``) with sign-off's parasitics of that layout.
 
 =========  ======  =========  ==========  =========  =========  ===========
 Clock      Corner  Min (ps)   Mean (ps)   Max (ps)   Skew (ps)  Skew, flops
                                                                 (ps)
 =========  ======  =========  ==========  =========  =========  ===========
-core_clk   SS      317.1      328.6       374.7      57.6       29.7
-core_clk   TT      239.7      250.0       283.5      43.9       27.7
-core_clk   FF      195.4      205.8       231.2      35.7       27.0
-mac_clk    SS      137.1      141.1       191.7      54.6       13.1
-mac_clk    TT      102.8      105.6       141.6      38.8       8.8
-mac_clk    FF      83.2       85.9        115.4      32.2       8.8
+core_clk   SS      356.9      372.4       412.8      55.9       30.3
+core_clk   TT      271.0      282.4       312.4      41.4       24.2
+core_clk   FF      221.0      231.6       257.7      36.7       22.4
+mac_clk    SS      161.4      164.4       211.0      49.6       5.9
+mac_clk    TT      121.0      122.7       157.9      36.9       4.1
+mac_clk    FF      97.1       99.1        127.5      30.4       4.3
 =========  ======  =========  ==========  =========  =========  ===========
 
-At every corner the latest sink of each clock is the clock pin of a macro
-behind a repeater (for ``mac_clk`` the read clock of an egress bank), which
-is why the skew over all pins is well above that over the flops alone. The
-insertion delay moves with every clock tree, so take the figures
-of the layout that you receive.
+The clock gates put a level of the tree between most flops and their clock
+port, so the mean insertion delay at SS is 44 ps longer on ``core_clk`` and
+23 ps longer on ``mac_clk`` than in release 1.0 (328.6 ps and 141.1 ps). The
+latest sinks of each clock are macro clock pins behind a repeater (for
+``mac_clk`` the read clocks of the egress banks), which is why the skew over
+all pins is well above that over the flops alone. The insertion delay moves
+with every clock tree, so take the figures of the layout that you receive.
 
 Port budgets
 ------------
@@ -281,9 +325,9 @@ no logic between the port and its flop, except ``eg_tready``, which steers
 the egress output register in the same cycle. Each budget is the share of
 the clock period that lies outside the block. It is counted from the mean
 arrival of the clock edge at the block's registers, not from the clock port.
-At SS the mean arrival of ``core_clk`` is 328.6 ps (sixth sign-off, table
+At SS the mean arrival of ``core_clk`` is 372.4 ps (eighth sign-off, table
 above), so data on a command input with its 450 ps budget must reach the
-port within 778.6 ps of the edge at the ``core_clk`` port.
+port within 822.4 ps of the edge at the ``core_clk`` port.
 
 =========================================  =====  ========  ==========  ==========
 Ports                                      Dir    Clock     Max (ps)    Min (ps)
@@ -337,10 +381,11 @@ output, ``-min``    0 - late arrival
 
 The head of each file names the reference register of each clock and its
 early and late arrival. In the SS file of the hand-off from the layout of
-commit ``8b39eb1``, ``core_clk`` arrives at its reference register between
-301.117 ps and 352.292 ps, so the command inputs get ``-max`` 802.292 ps and
-``-min`` 301.117 ps, and ``cmd_tready`` gets ``-max`` 148.883 ps and
-``-min`` -352.292 ps. At the top, count these delays from the clock edge at
+commit ``fb08fdb`` (release 1.1), ``core_clk`` arrives at its reference
+register between 346.358 ps and 398.501 ps, so the command inputs get
+``-max`` 848.501 ps and ``-min`` 346.358 ps, and ``cmd_tready`` gets
+``-max`` 103.642 ps and ``-min`` -398.501 ps (release 1.0's layout: 301.117
+ps and 352.292 ps). At the top, count these delays from the clock edge at
 the block's clock port. Because the arrivals differ by corner, use the file
 of the corner that you time, with that corner's timing view and parasitics.
 
@@ -437,8 +482,9 @@ Scan
 Every flop except the four reset synchronizer flops is on a scan chain, and
 no chain mixes the clocks. The chains are numbered from west to east, every
 ``core_clk`` chain ahead of the ``mac_clk`` chains. The figures are from the
-stitch of the layout of commit ``8b39eb1``, which the sixth sign-off
-rebuilt exactly from an empty build (final DEF sha256 ``041e21a9``).
+stitch of the layout of commit ``fb08fdb``, which the eighth sign-off built
+from an empty build (final DEF sha256 ``b65ab42c``); release 1.0's layout
+had the same chain lengths.
 
 ========  ========  ==================================  ======
 Chains    Clock     Flops a chain                       Flops
@@ -465,8 +511,8 @@ instance name, in shift order from ``scan_in``. The chains are stitched
 again with every layout, so use only the file of the layout whose netlist
 you have.
 
-In the sixth sign-off, ``make scan-sim`` shifted all 42 chains (31,101
-flops) through on the final netlist of the layout of commit ``a49a2fc``, in
+In the eighth sign-off, ``make scan-sim`` shifted all 42 chains (31,101
+flops) through on the final netlist of the layout of commit ``fb08fdb``, in
 the simulator, and checked each chain's length and order against the file.
 Capture was not simulated and no pattern set or fault coverage exists. No
 mode times a change of ``scan_en`` or ``test_mode``, because each mode holds
@@ -626,29 +672,36 @@ timing views are written on them. The hand-off checks that sign-off's
 report names the same final DEF before it takes them. Release 1.0's views
 came from an extraction of their own that left out the via resistances,
 and read up to 5.3 ps more ``core_clk`` setup slack at SS than sign-off.
+On release 1.1's layout (eighth sign-off) the views read ``core_clk`` setup
+at SS within 1.1 ps of sign-off and hold at FF equal to it.
 
 What was not run
 ----------------
 
-The last whole sign-off (the run record Sixth sign-off, from an empty build
-at commit ``a49a2fc``) gave SIGNOFF PASS with nothing pending, on the layout
-that these views come from (final DEF sha256 ``041e21a9``). The release run
-(the run record Release 1.0, from a fresh clone of commit ``594fc2a``)
-rebuilt that layout, passed sign-off with the release bars and built these
-views. These points
-stay open or were not checked:
+The last whole sign-off (the run record Eighth sign-off, from an empty build
+at commit ``fb08fdb``) gave SIGNOFF PASS with nothing pending, on the
+clock-gated layout of release 1.1 (final DEF sha256 ``b65ab42c``), and
+``make handoff`` built the views on that layout in the same build, with
+sign-off's parasitics. The release run of 1.1, which builds them again from
+a fresh clone with the release bars, has not been run yet; until it has,
+the released views are those of release 1.0 (the run record Release 1.0,
+commit ``594fc2a``). These points stay open or were not checked:
 
 * The east egress stack's read data still run round the macro to the
   ``mac_clk`` output registers, which the placement puts east of the stack.
-  The macro check passed on all 22 macros in the sixth sign-off.
+  The macro check passed on all 22 macros in the eighth sign-off.
 * Sign-off ran the full DRC deck on 137 of the die's 682 windows, drawn by
   its seed, so part of the die may never have been checked against the deck.
 * The macros have no layout, so DRC and LVS saw them only as their LEF pins.
 * The drop was not analysed at the chip's real bumps, nor at the workload's
   power with a bump model. Sign-off does not judge current density.
-* Hold at FF has under 10 ps of margin (+9.5 ps in the sixth sign-off).
+* Hold at FF has about 10 ps of margin (+10.1 ps in the eighth sign-off).
   Timing across the block's ports with the chip's own paths is left to you.
+* The worst slew of any pin is 0.310 ns at SS, against the 0.32 ns limit.
 * Capture in scan mode, pattern generation and fault coverage were not run.
-* No chip-level run has read the hand-off views yet.
+* No chip-level run has read the hand-off views yet. On sign-off's
+  parasitics their read-back gives ``mac_clk`` setup at SS 7.7 ps below the
+  project's timing report on the same path, which was not traced (the run
+  record Eighth sign-off, Hand-off views).
 * The slews of the scan enable tree are seen only by sign-off's electrical
   check, because both modes hold ``scan_en`` constant.
