@@ -184,7 +184,8 @@ RTL work and three faults were found in it, which the plan now avoids.
      - The session table stays ungated, with its reason in the
        specification's table of registers without a clock gate.
      - ``make clock-gating`` on the new layout (gated share by unit, and
-       every ungated flop held to that table)
+       every ungated flop held to that table): 91.9% gated and every
+       ungated flop listed, on the eighth sign-off's layout
    * - 2
      - Placing a gate near its registers to save its enable's slack: the
        gate is clocked ahead of its registers by the insertion delay of the
@@ -195,14 +196,18 @@ RTL work and three faults were found in it, which the plan now avoids.
        logic, and its slack is taken with the real insertion delay below
        its gate.
      - ``make gate-enables`` after the tree, and sign-off's setup slack
-       with the gate enables among the checked ends
+       with the gate enables among the checked ends; on the eighth
+       sign-off's layout and parasitics the new enables have +160.6 ps or
+       more at SS
    * - 3
      - Setup and hold goals pinned to release 1.0's exact figures: drift on
        paths that the change does not touch would miss them.
      - medium
      - The goals are setup of at least +50 ps (5% of the period) and hold
        of at least 0 at every corner, in ``signoff/order_encoder.toml``.
-     - The goals check of sign-off, and the release run's timing by clock
+     - The goals check of sign-off, and the release run's timing by clock;
+       the eighth sign-off passed the goals with +84.0 ps and +10.1 ps
+       (the release run of 1.1 is still to run)
 
 The change itself was then reviewed by a reader who had no part in it,
 from the requirements, the specification and the RTL diff against release

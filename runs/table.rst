@@ -47,5 +47,5 @@ Run    Stage reached   Setup (SS)   TNS     Hold      Global route  Markers  Are
 14 ECO GDS             +54.1 ps     0       +9.8 ps   113           0        52.1%    Clock-gated layout, pins moved
 15 ECO final DEF       +24.2 ps     0       +10.6 ps  not kept      0        51.9%    Clock-gated layout, pins frozen
 16 ECO GDS             +86.5 ps     0       +10.4 ps  119           0        52.2%    Clock-gated layout, setup margin
-17 ECO GDS             +79.8 ps     0       +10.4 ps  140           0        52.1%    Clock-gated layout, macro clock copies
+17 ECO GDS             +79.8 ps     0       +10.4 ps  140           0        52.1%    Clock-gated layout, macro clock copies, Eighth sign-off
 =====  ==============  ===========  ======  ========  ============  =======  =======  =================================
