@@ -16,9 +16,9 @@ empty folders; the sixth and the release run gave SIGNOFF PASS. Runs 12 to
 record Layout of the clock-gated design), run 16's layout is the one
 that the seventh sign-off rebuilt, and run 17's the one of the eighth.
 
-=====  ==============  ===========  ======  ========  ============  =======  =======  =================================
+====== ==============  ===========  ======  ========  ============  =======  =======  =================================
 Run    Stage reached   Setup (SS)   TNS     Hold      Global route  Markers  Area     Record
-=====  ==============  ===========  ======  ========  ============  =======  =======  =================================
+====== ==============  ===========  ======  ========  ============  =======  =======  =================================
 0      global route    not read     n/a     n/a       stopped       n/a      52%      supply ports buffered, First routes
 1      detailed route  +62.6 ps     0       +3.5 ps   2,626         288      52.4%    First routes
 2      GDS             +71.5 ps     0       +5.9 ps   1,141         2        52.7%    First routes
@@ -48,4 +48,4 @@ Run    Stage reached   Setup (SS)   TNS     Hold      Global route  Markers  Are
 15 ECO final DEF       +24.2 ps     0       +10.6 ps  not kept      0        51.9%    Clock-gated layout, pins frozen
 16 ECO GDS             +86.5 ps     0       +10.4 ps  119           0        52.2%    Clock-gated layout, setup margin
 17 ECO GDS             +79.8 ps     0       +10.4 ps  140           0        52.1%    Clock-gated layout, macro clock copies, Eighth sign-off
-=====  ==============  ===========  ======  ========  ============  =======  =======  =================================
+====== ==============  ===========  ======  ========  ============  =======  =======  =================================
