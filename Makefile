@@ -294,27 +294,27 @@ $(HANDOFF_ABSTRACT) &: $(HANDOFF_LAYOUT) flow/11_handoff.tcl
 $(HANDOFF_DIR)/pin_order.rst: $(HANDOFF_DIR)/pin_order.csv scripts/pin_order.py
 	$(PYTHON) scripts/pin_order.py $< $@
 
-$(HANDOFF_DIR)/$(TOP).%.lib $(HANDOFF_DIR)/$(TOP).%.$(RC_RULES).spef: $(HANDOFF_LAYOUT) $(FUNC_SDC) flow/handoff_views.tcl \
+$(HANDOFF_DIR)/$(TOP).%.lib $(HANDOFF_DIR)/$(TOP).%.$(RC_RULES).spef: $(HANDOFF_LAYOUT) $(FUNC_SDC) flow/handoff_views.tcl flow/timer_settings.tcl $(TIMING_HOOK) \
 	$(BUILD)/signoff/$(TOP)/parasitics/%.spef
 	mkdir -p $(HANDOFF_WORK)
-	HANDOFF_CORNER=$* $(LAYOUT_RUN) -log $(HANDOFF_WORK)/views.$*.log flow/handoff_views.tcl > /dev/null \
+	HANDOFF_CORNER=$* TIMING_HOOK=$(TIMING_HOOK) $(LAYOUT_RUN) -log $(HANDOFF_WORK)/views.$*.log flow/handoff_views.tcl > /dev/null \
 	  || { tail -n 5 $(HANDOFF_WORK)/views.$*.log; exit 1; }
 	grep '^handoff:' $(HANDOFF_WORK)/views.$*.log
 
 $(HANDOFF_DIR)/$(TOP).%.func.sdc: $(HANDOFF_DIR)/$(TOP).%.$(RC_RULES).spef $(FUNC_SDC) flow/handoff_sdc.tcl flow/handoff_slack.tcl
-	HANDOFF_CORNER=$* HANDOFF_MODE=func $(LAYOUT_RUN) -log $(HANDOFF_WORK)/sdc.$*.func.log flow/handoff_sdc.tcl > /dev/null \
+	HANDOFF_CORNER=$* HANDOFF_MODE=func TIMING_HOOK=$(TIMING_HOOK) $(LAYOUT_RUN) -log $(HANDOFF_WORK)/sdc.$*.func.log flow/handoff_sdc.tcl > /dev/null \
 	  || { tail -n 5 $(HANDOFF_WORK)/sdc.$*.func.log; exit 1; }
 	grep '^handoff:' $(HANDOFF_WORK)/sdc.$*.func.log
 
 $(HANDOFF_DIR)/$(TOP).%.shift.sdc: $(HANDOFF_DIR)/$(TOP).%.$(RC_RULES).spef $(SHIFT_SDC) flow/handoff_sdc.tcl flow/handoff_slack.tcl
-	HANDOFF_CORNER=$* HANDOFF_MODE=shift $(LAYOUT_RUN) -log $(HANDOFF_WORK)/sdc.$*.shift.log flow/handoff_sdc.tcl > /dev/null \
+	HANDOFF_CORNER=$* HANDOFF_MODE=shift TIMING_HOOK=$(TIMING_HOOK) $(LAYOUT_RUN) -log $(HANDOFF_WORK)/sdc.$*.shift.log flow/handoff_sdc.tcl > /dev/null \
 	  || { tail -n 5 $(HANDOFF_WORK)/sdc.$*.shift.log; exit 1; }
 	grep '^handoff:' $(HANDOFF_WORK)/sdc.$*.shift.log
 
 # A read-back that fails keeps its log under another name, so that the next make runs it again
 $(HANDOFF_WORK)/check.%.log: $(HANDOFF_DIR)/$(TOP).%.sdc $(HANDOFF_DIR)/$(TOP).v flow/handoff_check.tcl \
 	flow/handoff_slack.tcl scripts/handoff_gate.py
-	HANDOFF_CORNER=$(basename $*) HANDOFF_MODE=$(subst .,,$(suffix $*)) $(LAYOUT_RUN) -log $@.failed \
+	HANDOFF_CORNER=$(basename $*) HANDOFF_MODE=$(subst .,,$(suffix $*)) TIMING_HOOK=$(TIMING_HOOK) $(LAYOUT_RUN) -log $@.failed \
 	  flow/handoff_check.tcl > /dev/null; $(PYTHON) scripts/handoff_gate.py $@.failed > /dev/null \
 	  || { $(PYTHON) scripts/handoff_gate.py $@.failed; exit 1; }
 	mv $@.failed $@
@@ -322,7 +322,7 @@ $(HANDOFF_WORK)/check.%.log: $(HANDOFF_DIR)/$(TOP).%.sdc $(HANDOFF_DIR)/$(TOP).v
 # The read-back on bad constraints (an unknown command, a port that matches nothing, a missing output delay),
 # and the abstract of a layout without the keep-out's routing blockages
 handoff-test: $(HANDOFF_WORK)/check.SS.func.log
-	LAYOUT=$(LAYOUT) THREADS=$(THREADS) $(PYTHON) tests/test_handoff_check.py
+	LAYOUT=$(LAYOUT) TIMING_HOOK=$(TIMING_HOOK) THREADS=$(THREADS) $(PYTHON) tests/test_handoff_check.py
 
 # The clock-gated units and top against release 1.0 in Verilator, every gate under scan_en, and the same benches
 # on a broken gate enable and a closed test enable (tests/gating, design review)

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/helpers.tcl
+source $flow_dir/timer_settings.tcl
 source $flow_dir/handoff_slack.tcl
 
 set kit_corner [setting HANDOFF_CORNER SS]
@@ -17,6 +18,7 @@ foreach lib [dict get $corner_libs $corner] {
 }
 read_verilog $handoff_dir/order_encoder.v
 link_design order_encoder
+apply_timer_settings
 read_spef $spef_file
 puts "handoff check: corner $kit_corner mode $mode, netlist and [file tail $spef_file]"
 

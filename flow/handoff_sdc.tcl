@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/helpers.tcl
+source $flow_dir/timer_settings.tcl
 source $flow_dir/handoff_slack.tcl
 
 set kit_corner [setting HANDOFF_CORNER SS]
@@ -17,6 +18,7 @@ foreach lib [dict get $corner_libs $corner] {
   read_liberty $lib
 }
 read_db $pnr_dir/10_eco.odb
+apply_timer_settings
 read_spef $spef_file
 set ::clock_tree_built 1
 puts "handoff: $mode constraints at $kit_corner from [file tail $committed_sdc]"

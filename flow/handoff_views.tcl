@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/helpers.tcl
+source $flow_dir/timer_settings.tcl
 
 set kit_corner [setting HANDOFF_CORNER SS]
 set corner [dict get {SS slow TT typical FF fast} $kit_corner]
@@ -39,6 +40,7 @@ foreach lib [dict get $corner_libs $corner] {
   read_liberty $lib
 }
 read_db $pnr_dir/10_eco.odb
+apply_timer_settings
 puts "handoff: final layout at $kit_corner"
 
 # Read sign-off's parasitics
