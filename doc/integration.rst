@@ -672,8 +672,9 @@ timing views are written on them. The hand-off checks that sign-off's
 report names the same final DEF before it takes them. Release 1.0's views
 came from an extraction of their own that left out the via resistances,
 and read up to 5.3 ps more ``core_clk`` setup slack at SS than sign-off.
-On release 1.1's layout (eighth sign-off) the views read ``core_clk`` setup
-at SS within 1.1 ps of sign-off and hold at FF equal to it.
+On release 1.1's layout (eighth sign-off) the views, written and read back
+with the timer settings that match sign-off's timer, read ``core_clk`` setup
+at SS 1.3 ps above sign-off and hold at FF equal to it.
 
 What was not run
 ----------------
@@ -699,9 +700,9 @@ commit ``594fc2a``). These points stay open or were not checked:
   Timing across the block's ports with the chip's own paths is left to you.
 * The worst slew of any pin is 0.310 ns at SS, against the 0.32 ns limit.
 * Capture in scan mode, pattern generation and fault coverage were not run.
-* No chip-level run has read the hand-off views yet. On sign-off's
-  parasitics their read-back gives ``mac_clk`` setup at SS 7.7 ps below the
-  project's timing report on the same path, which was not traced (the run
-  record Eighth sign-off, Hand-off views).
+* No chip-level run has read the hand-off views yet. Their read-back reads
+  ``core_clk`` setup at SS 1.3 ps above sign-off, from a slew that the two
+  timers carry differently out of one gate (the run record Eighth sign-off,
+  Hand-off views).
 * The slews of the scan enable tree are seen only by sign-off's electrical
   check, because both modes hold ``scan_en`` constant.

@@ -190,8 +190,10 @@ the report against +84.0 ps in sign-off (25 levels, 100% cell delay, the
 capture clock 35 ps early). The reset synchronizer's recovery check, the
 worst path of release 1.0, reads +94.8 ps in the report and +93.6 ps in
 sign-off, since its flops now stand beside the reset pin. The report reads
-both 1.2 to 1.3 ps better than sign-off, as in release 1.0 (1.9 ps), and the
-difference was not traced. Hold agrees with sign-off within 0.1 ps.
+both 1.2 to 1.3 ps better than sign-off, as in release 1.0 (1.9 ps). On
+the register path the difference comes from one slew (below, Hand-off
+views); the recovery check was not compared stage by stage. Hold agrees
+with sign-off within 0.1 ps.
 
 Clock trees
 -----------
@@ -245,14 +247,28 @@ sign-off's parasitics of this layout for the SPEF of each corner (checked
 against the DEF hash in sign-off's report), wrote a timing view at each
 corner in a session of its own, and read back the six constraints files
 clean (``handoff check: 6 passed, 0 failed``). Its pin order equals the
-committed one byte for byte. The read-back, against this run:
+committed one byte for byte.
+
+That first read-back gave ``mac_clk`` setup at SS as +240.0 ps, 7.7 ps
+below the timing report's +247.7 ps on the same path (lane 1's message
+length entry 8 into the egress read side's keep register, under the
+crossing's 1 ns bound). The same netlist, parasitics and path read +240.0
+ps with the committed constraints in place of the hand-off ones, and with
+on-chip-variation analysis, and +247.7 ps once the timer settings of the
+timing report (``tools/README.rst``) were applied: by default the layout
+tool's timer switches a gate's inputs together, which reads the path's AO
+and OA gates slower than sign-off's timer does. Commit ``53f89cc`` applies
+those settings in every hand-off step (the timing views, the constraints
+and the read-back), and ``make handoff`` was run again on this layout. The
+timing views moved by 0.6 ps at most, the constraints files not at all, and
+the read-back then gave:
 
 =======  =====  ========  ==========  ==========  ===============================
 Corner   Mode   Group     Setup (ps)  Hold (ps)   Against
 =======  =====  ========  ==========  ==========  ===============================
-SS       func   core_clk  +85.1       +31.5       sign-off +84.0 setup; report
+SS       func   core_clk  +85.3       +31.5       sign-off +84.0 setup; report
                                                   +85.3 setup, +31.5 hold
-SS       func   mac_clk   +240.0      +39.5       report +247.7 setup, +39.5 hold
+SS       func   mac_clk   +247.7      +39.5       report +247.7, +39.5
 SS       func   outputs   +169.3      +82.8       sign-off output setup +222.5
 TT       func   core_clk  +192.8      +18.5       report +192.8, +18.5
 FF       func   core_clk  +247.6      +10.1       sign-off hold +10.1; report
@@ -260,26 +276,22 @@ FF       func   core_clk  +247.6      +10.1       sign-off hold +10.1; report
 FF       func   mac_clk   +499.6      +14.0       report +499.6, +14.0
 =======  =====  ========  ==========  ==========  ===============================
 
-With sign-off's parasitics the views now read ``core_clk`` as sign-off
-does within 1.1 ps (release 1.0's views, on the layout tool's extraction,
-read 5.3 ps more setup slack), and hold at FF equal to it. The 1.1 ps is the
-same difference that the timing report shows against sign-off on the same
-parasitics (1.3 ps), between the layout tool's timer and sign-off's, and was
-not traced further.
+Every group now equals the timing report to 0.1 ps, and hold at FF equals
+sign-off. Release 1.0's views, on the layout tool's own extraction, read
+5.3 ps more ``core_clk`` setup slack than sign-off.
 
-``mac_clk`` setup at SS reads 7.7 ps less than the timing report on the
-same path (lane 1's message length entry 8 into the egress read side's
-keep register, under the crossing's 1 ns bound). Reading the same netlist
-and parasitics with the committed constraints in place of the hand-off
-ones gave the same +240.0 ps, and so did on-chip-variation analysis, so
-neither the hand-off constraints nor the analysis type is the cause; the
-timing report reads the layout from the DEF and the read-back from the
-hand-off netlist, and where the 7.7 ps arise between the two was not
-traced. The read-back is the lower figure, so integration sees less
-margin than the report, not more. The output group reads less than
-sign-off's output setup because the hand-off constraints resolve the port
-budgets into fixed delays without the clock reconvergence credit, as in
-release 1.0.
+``core_clk`` setup at SS reads 1.3 ps more than sign-off's +84.0 ps on the
+same path (lane 1's select base register into the fetch's held count).
+Path by path, every stage agrees within 0.1 ps but one: the slew at the
+output of the held count flop's scan mux (an AO22x1) is 18.1 ps in
+sign-off's report and 14.7 ps in the layout tool's, so the hold buffer that
+it drives takes 27.5 ps in sign-off and 26.2 ps here. The mux's delay is
+the same in both, so the timers differ in the slew that they carry out of
+the gate; sign-off's is the larger, as if it carried the worst slew of any
+of the gate's inputs. Which rule each timer applies was not read from
+their documentation. The output group reads less than sign-off's output
+setup because the hand-off constraints resolve the port budgets into fixed
+delays without the clock reconvergence credit, as in release 1.0.
 
 Not run
 -------
