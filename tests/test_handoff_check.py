@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Hand-off checks on bad inputs: each broken constraints file must fail the read-back gate, a layout
+"""Hand-off checks on bad inputs: each broken constraints file must fail the read-back gate, as must a
+read-back without the timer settings, a layout
 without the keep-out's routing blockages must stop the abstract, and sign-off's parasitics of another
 layout must stop the timing views."""
 import os
@@ -18,10 +19,12 @@ clean_sdc = handoff / f"order_encoder.{corner}.{mode}.sdc"
 final_layout = root / "build/pnr/10_eco.odb"
 
 
-def read_back(work, sdc, name):
+def read_back(work, sdc, name, timer_settings=True):
     """Read one constraints file back at SS and run the gate on the log; return the gate's exit code."""
     log = work / f"check.{name}.log"
     env = dict(os.environ, HANDOFF_CORNER=corner, HANDOFF_MODE=mode, HANDOFF_SDC=str(sdc))
+    if not timer_settings:
+        env.pop("TIMING_HOOK", None)
     subprocess.run([layout, "-exit", "-no_splash", "-threads", threads, "-log", str(log),
                     str(root / "flow/handoff_check.tcl")], env=env, cwd=root,
                    stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
@@ -124,6 +127,15 @@ def main():
             else:
                 print("  FAIL: the read-back passed")
                 failed += 1
+
+        # Read the clean file back without the timer settings that match sign-off's timer
+        print("read-back without the timer settings:")
+        if read_back(work, clean_sdc, "no_timer_settings", timer_settings=False) != 0:
+            print("  failed, as it should")
+            passed += 1
+        else:
+            print("  FAIL: the read-back passed")
+            failed += 1
 
         # Take the keep-out's routing blockages off a copy of the layout
         print("abstract of a layout without the keep-out's blockages:")
