@@ -333,6 +333,7 @@ gating-review:
 	sh tests/gating/run_top_miter.sh
 	sh tests/gating/run_scan_gates.sh
 	sh tests/gating/test_miter_mutant.sh
+	sh tests/gating/run_wrap_coverage.sh
 
 # Floorplan picture of the final layout in doc/
 # The final DEF is taken as it stands, so that drawing it never starts the layout flow.

@@ -314,3 +314,16 @@ not run synthesis, layout, equivalence, mutants, coverage, the scan shift
 through the stitched chains or the four-state check, which ``make
 signoff`` runs, and its unit miters draw inputs that ignore the units'
 protocols, so long legal sequences are covered only by the top miter.
+
+Sign-off's coverage check on the gated RTL (eighth sign-off) found two
+lines that the sign-off bench no longer reaches: the configuration unit's
+rule 3 check that breaks the order where a root row's source beat wraps
+from 7 to 0 (``rtl/config_unit.sv`` lines 318 and 319). Release 1.0's check
+pipeline loaded on every clock and the same bench reached them; the gated
+pipeline holds its values between directory commands, and no command of
+the bench has the wrap. The bench is locked, so the case stays open there.
+``tests/gating/run_wrap_coverage.sh`` (in ``make gating-review``) runs the
+configuration unit's miter with line coverage: the branch is taken 332
+times in 200,000 cycles with no mismatch against release 1.0, and the
+count is seen to fail on a coverage file where it is zero or missing. The
+miter's commands are random, not legal templates.
