@@ -230,8 +230,7 @@ Weaknesses seen
   the 0.32 ns limit (release 1.0: 0.252 ns), so it has 3% of margin. The
   buffer (``hold13872``, a BUFx2 that hold repair inserted) drives the eight
   write mask pins 32 to 39 of lane 1's egress bank 0 on one net, a load
-  that the repair's weakest buffer barely carries; the layout's own timer
-  reports no slew over its limits there.
+  that so small a buffer barely carries.
 * Coverage fell from 100% to 99.8% of lines and 99.7% of branches. The
   sign-off bench no longer reaches lines 318 and 319 of
   ``rtl/config_unit.sv``, the rule 3 check that breaks the order where a
