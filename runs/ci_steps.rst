@@ -88,6 +88,19 @@ rest ran to the end, and ``.ci/run`` exited 2::
     place              not run
     ci: 5 passed, 10 failed (9 not run)
 
+The clock-gated design
+----------------------
+
+``.ci/run`` with an empty ``HOME`` in a fresh clone of ``fb08fdb``, while
+a whole sign-off ran on the same machine, failed one of its 15 steps in 8.4
+minutes: the layout check's test caught 6 of 7 bad inputs, because the
+floorplan now places the pins FIXED from the committed pin order and the
+test's pin move looked only for PLACED, so its bad layout was the good one.
+Commit ``3e72d01`` moves the pin in either form and stops if the move
+changed nothing. A fresh clone of ``596910f`` then passed all 15 steps in
+12.5 minutes, with the hand-off views and timing probes running beside it;
+the early sign-off took 656 s and the function checks 396 s.
+
 Not checked
 -----------
 
