@@ -12,6 +12,12 @@ the block, and none of them needs the sign-off command.
 
 Each measured figure names the run or the layout that gave it. Where a
 figure rests on the macros' typical-only models it is marked as an estimate.
+The released views are those of release 1.1, built by its release run from
+an empty build at commit ``7594ef2`` (the run record Release 1.1). That run
+rebuilt the layout of the eighth sign-off (commit ``fb08fdb``) with the
+same final DEF (sha256 ``b65ab42c``) and the same sign-off figures, so a
+figure that names the eighth sign-off or commit ``fb08fdb`` holds for the
+released layout.
 
 Outline and keep-out
 --------------------
@@ -672,25 +678,24 @@ timing views are written on them. The hand-off checks that sign-off's
 report names the same final DEF before it takes them. Release 1.0's views
 came from an extraction of their own that left out the via resistances,
 and read up to 5.3 ps more ``core_clk`` setup slack at SS than sign-off.
-On release 1.1's layout (eighth sign-off) the views, written and read back
+On release 1.1's layout (release run) the views, written and read back
 with the timer settings that match sign-off's timer, read ``core_clk`` setup
-at SS 1.3 ps above sign-off and hold at FF equal to it.
+at SS 1.3 ps above sign-off and hold equal to it at every corner.
 
 What was not run
 ----------------
 
-The last whole sign-off (the run record Eighth sign-off, from an empty build
-at commit ``fb08fdb``) gave SIGNOFF PASS with nothing pending, on the
-clock-gated layout of release 1.1 (final DEF sha256 ``b65ab42c``), and
+The release run of 1.1 (the run record Release 1.1, from an empty build at
+commit ``7594ef2``) gave SIGNOFF PASS with the release bars and nothing
+pending, on the clock-gated layout (final DEF sha256 ``b65ab42c``), and
 ``make handoff`` built the views on that layout in the same build, with
-sign-off's parasitics. The release run of 1.1, which builds them again from
-a fresh clone with the release bars, has not been run yet; until it has,
-the released views are those of release 1.0 (the run record Release 1.0,
-commit ``594fc2a``). These points stay open or were not checked:
+sign-off's parasitics, and read back all six constraints files clean.
+Release 1.0's views still build from commit ``594fc2a`` (the run record
+Release 1.0). These points stay open or were not checked:
 
 * The east egress stack's read data still run round the macro to the
   ``mac_clk`` output registers, which the placement puts east of the stack.
-  The macro check passed on all 22 macros in the eighth sign-off.
+  The macro check passed on all 22 macros in the release run.
 * Sign-off ran the full DRC deck on 137 of the die's 682 windows, drawn by
   its seed, so part of the die may never have been checked against the deck.
 * The macros have no layout, so DRC and LVS saw them only as their LEF pins.
@@ -702,7 +707,7 @@ commit ``594fc2a``). These points stay open or were not checked:
 * Capture in scan mode, pattern generation and fault coverage were not run.
 * No chip-level run has read the hand-off views yet. Their read-back reads
   ``core_clk`` setup at SS 1.3 ps above sign-off, from a slew that the two
-  timers carry differently out of one gate (the run record Eighth sign-off,
+  timers carry differently out of one gate (the run record Release 1.1,
   Hand-off views).
 * The slews of the scan enable tree are seen only by sign-off's electrical
   check, because both modes hold ``scan_en`` constant.

@@ -14,7 +14,9 @@ layout the fifth and sixth sign-offs and the release run rebuilt from
 empty folders; the sixth and the release run gave SIGNOFF PASS. Runs 12 to
 17 take the clock-gated RTL of release 1.1 onto the frozen outline (run
 record Layout of the clock-gated design), run 16's layout is the one
-that the seventh sign-off rebuilt, and run 17's the one of the eighth.
+that the seventh sign-off rebuilt, and run 17's the one of the eighth
+sign-off and of the release 1.1 run, which rebuilt it from an empty folder
+with the same final DEF and gave SIGNOFF PASS with the release bars.
 
 ====== ==============  ===========  ======  ========  ============  =======  =======  =================================
 Run    Stage reached   Setup (SS)   TNS     Hold      Global route  Markers  Area     Record
@@ -48,4 +50,5 @@ Run    Stage reached   Setup (SS)   TNS     Hold      Global route  Markers  Are
 15 ECO final DEF       +24.2 ps     0       +10.6 ps  not kept      0        51.9%    Clock-gated layout, pins frozen
 16 ECO GDS             +86.5 ps     0       +10.4 ps  119           0        52.2%    Clock-gated layout, setup margin
 17 ECO GDS             +79.8 ps     0       +10.4 ps  140           0        52.1%    Clock-gated layout, macro clock copies, Eighth sign-off
+17 ECO GDS             +79.8 ps     0       +10.4 ps  140           0        52.1%    Release 1.1
 ====== ==============  ===========  ======  ========  ============  =======  =======  =================================
