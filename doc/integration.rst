@@ -284,14 +284,11 @@ Because a gate sits at the root of its own subtree, the flops below it are
 clocked later than the gate by that subtree's insertion delay. That is
 part of the figures below, so you need not allow for it at the chip level.
 
-The macros' clock pins hang on the register tree. Each is driven alone by a
-copy of the nearest leaf buffer, at least a ``BUFx12_ASAP7_75t_L``, placed
-at the macro's pin and fed from the same net, so the macro shares its
-registers' latency without loading their leaf. Where that leaf is more than
-20 um from the pin, a ``BUFx12_ASAP7_75t_L`` repeater beside the leaf drives
-the wire to the copy. Those macros (20 of the 32 clock pins on the final
-layout of release 1.1) are clocked about one stage later than the
-registers.
+Each macro clock pin is driven alone by a leaf buffer of the register
+tree, placed beside the pin, and the tree builder balances it with the
+registers. In release 1.1 the pins hung on copies of the nearest leaf, and
+the 20 that were more than 20 um from it were clocked about one stage after
+their registers.
 
 The table gives each tree's insertion delay from its clock port to the
 register and macro clock pins, and its skew as the spread between the

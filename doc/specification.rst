@@ -675,12 +675,9 @@ modes, and the constraints state it as a clock-path transition limit. The
 tree is built to 50 ps on placement estimates at the slow corner, because
 routing and extraction added up to 10 ps to those estimates. The clock
 gates are sized up to ICGx3 in the layout, since each drives the root of
-its gated tree. Each macro clock pin is driven by a copy of the nearest
-register leaf buffer placed at the pin, at least a BUFx12, since with most flops
-behind gates the leaves of the ungated tree are small. Where that leaf is more than 20 um
-away, a BUFx12 repeater beside the leaf drives the copy, so that the long
-wire does not load the leaf's own feed, and those macros are clocked one
-stage later than their registers.
+its gated tree. Each macro clock pin is driven by a leaf buffer of its own,
+which the tree builder places beside the pin and balances with the
+registers, so that a macro and its registers share one latency.
 
 Every flop except the four reset synchronizer flops is on a scan chain. The
 42 chains (40 on ``core_clk``, 2 on ``mac_clk``) never mix the clocks and
