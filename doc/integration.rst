@@ -286,7 +286,10 @@ part of the figures below, so you need not allow for it at the chip level.
 
 Each macro clock pin is driven alone by a leaf buffer of the register
 tree, placed beside the pin, and the tree builder balances it with the
-registers. In release 1.1 the pins hung on copies of the nearest leaf, and
+registers. Where a macro's inputs keep at least 100 ps of setup at SS after
+the tree, its leaf is fed one level higher, so that the macro is clocked
+about one buffer stage ahead of the registers that drive it. In release 1.1
+the pins hung on copies of the nearest leaf, and
 the 20 that were more than 20 um from it were clocked about one stage after
 their registers.
 

@@ -677,7 +677,10 @@ routing and extraction added up to 10 ps to those estimates. The clock
 gates are sized up to ICGx3 in the layout, since each drives the root of
 its gated tree. Each macro clock pin is driven by a leaf buffer of its own,
 which the tree builder places beside the pin and balances with the
-registers, so that a macro and its registers share one latency.
+registers. A macro whose inputs have setup to spare after the tree is then
+fed one tree level higher and clocked about one buffer stage ahead of its
+registers, which spares hold delay on its inputs. The others share their
+registers' latency.
 
 Every flop except the four reset synchronizer flops is on a scan chain. The
 42 chains (40 on ``core_clk``, 2 on ``mac_clk``) never mix the clocks and

@@ -53,6 +53,10 @@ report_clock_skew -digits 1
 report_clock_latency -digits 1
 timing_summary cts_built
 
+# Clock the macros whose inputs have setup to spare one level early
+puts "cts: [clock_macros_early $macro_early_setup] macro clock pins one tree level early"
+estimate_parasitics -placement
+
 # Repair slew, setup and hold at every corner of both modes
 repair_design
 repair_timing -setup -setup_margin $setup_margin

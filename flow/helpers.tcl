@@ -253,3 +253,78 @@ proc keep_scan_enable_tree {} {
   set_dont_touch $nets
   puts "scan enable tree: [llength $nets] nets kept"
 }
+
+# Output pin and input pin of a net's driving instance
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Worst setup slack over the macro inputs that a clock pin captures (w* for wclk, r* for rclk)
+proc macro_input_setup {inst clock_pin} {
+  set prefix [dict get {clk "" wclk w rclk r} $clock_pin]
+  set worst inf
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || $name in {clk wclk rclk}
+        || ![string match "$prefix*" $name]} {
+      continue
+    }
+    set slack [get_property [get_pins "[$inst getName]/$name"] slack_max]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Clock a macro one tree level early where its inputs have the setup slack for it
+# The builder gives each macro clock pin a leaf of its own; fed from the net above its parent, that leaf
+# clocks the macro about one buffer stage ahead of its registers, which spares hold delay on every input
+# because the macros need 50 ps of hold at every corner.
+proc clock_macros_early {needed} {
+  set moved {}
+  foreach inst [sort_by_name [[ord::get_db_block] getInsts]] {
+    if {![is_macro [$inst getMaster]]} {
+      continue
+    }
+    foreach clock_pin {clk wclk rclk} {
+      set iterm [$inst findITerm $clock_pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set leaf [net_driver [$iterm getNet]]
+      if {$leaf eq "" || [llength [[$iterm getNet] getITerms]] != 2} {
+        puts "macro clock: [$inst getName]/$clock_pin has no leaf of its own, left as built"
+        continue
+      }
+      set parent [net_driver [[[$leaf getInst] findITerm A] getNet]]
+      if {$parent eq "" || ![regexp {^BUF} [[[$parent getInst] getMaster] getName]]} {
+        puts "macro clock: [$inst getName]/$clock_pin has no buffer above its leaf, left as built"
+        continue
+      }
+      set slack [macro_input_setup $inst $clock_pin]
+      if {$slack < $needed} {
+        puts [format "macro clock: %s/%s kept with its registers, input setup %.1f ps" [$inst getName] \
+          $clock_pin $slack]
+        continue
+      }
+      set input [[$leaf getInst] findITerm A]
+      set parent_net [$input getNet]
+      $input disconnect
+      $input connect [[[$parent getInst] findITerm A] getNet]
+      if {[llength [$parent_net getITerms]] == 1} {
+        odb::dbInst_destroy [$parent getInst]
+        odb::dbNet_destroy $parent_net
+      }
+      lappend moved [list $inst $clock_pin $slack]
+      puts [format "macro clock: %s/%s one level early, input setup %.1f ps before" [$inst getName] \
+        $clock_pin $slack]
+    }
+  }
+  return [llength $moved]
+}

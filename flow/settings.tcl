@@ -116,6 +116,9 @@ set clock_max_skew [setting CLOCK_MAX_SKEW 30]
 # placement estimate at the slow corner, so the tree is built to 50 ps.
 set clock_tree_slew 50
 set clock_gate_cell ICGx3_ASAP7_75t_L
+# A macro is clocked one tree level (about 30 ps) early where its inputs keep this much setup at SS after
+# the tree, before repair: the setup margin, the level and 15 ps for the repair's own moves
+set macro_early_setup 100
 # The project aims at +50 ps of setup at the slow corner in sign-off (5% of the period), so every setup
 # repair keeps 55 ps in hand, and hold repair may not take it. At a margin of 5 ps, hold buffers on a
 # descriptor store's address left 10.7 ps after the tree.
