@@ -139,7 +139,7 @@ foreach inst [sort_by_name [$block getInsts]] {
 puts "eco: $split trunk buffers added to the scan enable tree"
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin
+repair_hold $eco_hold_margin
 
 # Let only new and resized cells move into legal places
 foreach inst [$block getInsts] {

@@ -60,7 +60,7 @@ estimate_parasitics -placement
 # Repair slew, setup and hold at every corner of both modes
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -254,6 +254,39 @@ proc keep_scan_enable_tree {} {
   puts "scan enable tree: [llength $nets] nets kept"
 }
 
+# Repair hold, with the delay cells free for this repair alone
+proc repair_hold {margin args} {
+  set delay_cells [get_lib_cells $::hold_delay_cells]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $margin -setup_margin $::setup_margin {*}$args
+  set_dont_use $delay_cells
+  puts "hold: [buffer_delay_cells] delay cells on loaded nets or in front of macros given a $::hold_buffer_cell"
+}
+
+# Put a buffer behind each delay cell that drives a loaded net or a macro pin
+# The buffer keeps the cell's delay and takes its load, where a swap for a buffer would lose delay.
+proc buffer_delay_cells {} {
+  set buffered 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^HB} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [get_pins [$inst getName]/Y]
+    set heavy [expr {[get_property [get_nets -of_objects $output] capacitance] > $::delay_cell_max_load}]
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [is_macro [[$iterm getInst] getMaster]]} {
+        set heavy 1
+      }
+    }
+    if {$heavy} {
+      insert_buffer -buffer_cell $::hold_buffer_cell -net [get_nets -of_objects $output] \
+        -buffer_name hold_drive -net_name hold_drive
+      incr buffered
+    }
+  }
+  return $buffered
+}
+
 # Output pin and input pin of a net's driving instance
 proc net_driver {net} {
   foreach iterm [$net getITerms] {

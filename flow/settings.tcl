@@ -46,7 +46,11 @@ set rc_script $kit_dir/setRC.tcl
 set tracks_script $kit_dir/openRoad/make_tracks.tcl
 
 # Cells the layout steps may not add
-# Repair may size the scan flops up, because x1 launch flops drove nine loads on the worst paths.
+# The fractional drives (*x1p*, *xp*) are barred as in the kit's flow set-up, which gives no reason. Of
+# them, hold repair alone may use the delay cells (below). Clock gates come from the RTL, negative-edge
+# scan flops and the x4 flops have no use here (no falling-edge register, no scan twin), and SLVT is left
+# to synthesis, which holds its share. Repair may size the scan flops up, because x1 launch flops drove
+# nine loads on the worst paths.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQx4* *_SL}
 
 # Floorplan
@@ -124,6 +128,15 @@ set macro_early_setup 100
 # descriptor store's address left 10.7 ps after the tree.
 set setup_margin [setting SETUP_MARGIN 55]
 set hold_margin [setting HOLD_MARGIN 10]
+
+# Hold repair may use the kit's RVT delay cells, which give about 34 ps on 0.102 um2 where a BUFx2 gives
+# 13 ps on 0.073 um2 (FF, light load). As repeaters they are slow (an HB4xp67 on 10 fF at SS gives 185 ps
+# and 225 ps of slew), so every other repair bars them, and one left on a net of more than 5 fF or in front
+# of a macro pin (5 fF an input) gets a BUFx2 behind it. Swapped for a BUFx2 instead, 427 of them lost
+# their delay at the tree and took 499 more hold buffers to mend.
+set hold_delay_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}
+set hold_buffer_cell BUFx2_ASAP7_75t_R
+set delay_cell_max_load 5.0
 
 # Routing
 set route_adjustment [setting ROUTE_ADJUSTMENT 0.25]
