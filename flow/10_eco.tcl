@@ -41,61 +41,11 @@ global_route -start_incremental
 puts "eco: [buffer_bare_ports] ports buffered"
 keep_scan_enable_tree
 
-# Strengthen the scan enable tree above its leaves, and the inverters to the scan muxes
-# Repair never sees their slew, because both modes hold scan_en constant, and sign-off read up to 0.56 ns
-# at SS against 0.32 on the nets that span the die or a long band.
-set db [ord::get_db]
 set scan_trunk_buffer_cell [setting SCAN_TRUNK_BUFFER BUFx12f_ASAP7_75t_R]
-set scan_mux_inverter_cell [setting SCAN_MUX_INVERTER INVx4_ASAP7_75t_R]
-set strengthened 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master ""
-  if {[regexp {^scan_en_buf_(\d+)_} $name -> level] && $level >= 1} {
-    set master $scan_trunk_buffer_cell
-  } elseif {[regexp {^scan_en_inv_} $name]} {
-    set master $scan_mux_inverter_cell
-  }
-  if {$master ne "" && [[$inst getMaster] getName] ne $master} {
-    set kept [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    $inst swapMaster [$db findMaster $master]
-    $inst setDoNotTouch $kept
-    incr strengthened
-  }
-}
-puts "eco: $strengthened scan enable tree cells strengthened"
-
-# Strengthen the weak leaf buffers of the scan enable tree whose loads spread far
-# The tree is clustered before the timing-driven placement, which moved loads of some leaves up to 110 um
-# apart, and sign-off read 0.41 ns at SS on two BUFx2 leaves.
-set scan_leaf_span [setting SCAN_LEAF_SPAN 40.0]
-set leaves 0
-foreach inst [$block getInsts] {
-  if {![regexp {^scan_en_buf_0_} [$inst getName]] || ![regexp {^BUFx[23]_} [[$inst getMaster] getName]]} {
-    continue
-  }
-  set xs {}
-  set ys {}
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    lassign [$iterm getAvgXY] found x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set span [um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
-  if {$span > $scan_leaf_span} {
-    set kept [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    $inst swapMaster [$db findMaster $scan_trunk_buffer_cell]
-    $inst setDoNotTouch $kept
-    incr leaves
-  }
-}
-puts "eco: $leaves scan enable leaf buffers strengthened for loads spread over $scan_leaf_span um"
 
 # Split each trunk net above the leaf buffers into groups of nearby loads, each behind its own buffer
-# Strengthened alone, these nets still read up to 0.47 ns at SS, because each spans most of the die.
+# Strengthened alone, these nets still read up to 0.47 ns at SS, because each spans most of the die,
+# so the tree is sized by its measured slew only after the split.
 set trunk_group [setting SCAN_TRUNK_GROUP 6]
 set split 0
 foreach inst [sort_by_name [$block getInsts]] {
@@ -137,9 +87,12 @@ foreach inst [sort_by_name [$block getInsts]] {
   $net setDoNotTouch 1
 }
 puts "eco: $split trunk buffers added to the scan enable tree"
+puts "eco: [size_scan_enable_tree $scan_enable_slew] scan enable tree cells sized up to $scan_enable_slew ps at SS"
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $eco_hold_margin
+aim_data_slew
+repair_design
 
 # Let only new and resized cells move into legal places
 foreach inst [$block getInsts] {

@@ -21,6 +21,7 @@ global_placement -timing_driven -skip_initial_place -density $place_density
 
 # Repair slew, capacitance and fanout, then legalize
 estimate_parasitics -placement
+set_max_transition $data_slew_target [current_design]
 repair_design
 unset_dont_touch $scan_enable_nets
 detailed_placement

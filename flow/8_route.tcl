@@ -31,6 +31,8 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
+aim_data_slew
+repair_design
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

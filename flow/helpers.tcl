@@ -254,6 +254,17 @@ proc keep_scan_enable_tree {} {
   puts "scan enable tree: [llength $nets] nets kept"
 }
 
+# Aim data slew below the limit in both modes
+# Set only for the last repair of a stage: the setup repair sizes cells for every limit it is given, and
+# with this one it took 1% more area at the tree.
+proc aim_data_slew {} {
+  foreach mode {func shift} {
+    set_mode $mode
+    set_max_transition $::data_slew_target [current_design]
+  }
+  set_mode func
+}
+
 # Repair hold, with the delay cells free for this repair alone
 proc repair_hold {margin args} {
   set delay_cells [get_lib_cells $::hold_delay_cells]
@@ -285,6 +296,72 @@ proc buffer_delay_cells {} {
     }
   }
   return $buffered
+}
+
+# Next larger cell of the same function and threshold voltage, or the cell itself at the top
+proc next_drive {master} {
+  if {![regexp {^(BUF|INV)x(\d+)(f?)_(ASAP7_75t_\w+)$} [$master getName] -> kind drive fast flavour]} {
+    return $master
+  }
+  set best ""
+  set best_drive 1000
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      if {[regexp "^${kind}x(\\d+)(f?)_${flavour}\$" [$candidate getName] -> size]
+          && $size > $drive && $size < $best_drive} {
+        set best $candidate
+        set best_drive $size
+      }
+    }
+  }
+  return [expr {$best eq "" ? $master : $best}]
+}
+
+# Size the scan enable tree up where its slew at the slow corner passes the target
+# Both modes hold scan_en constant, so no repair sees this tree; its case analysis is lifted while it is
+# measured.
+proc size_scan_enable_tree {target} {
+  set port [get_ports scan_en]
+  unset_case_analysis $port
+  set resized 0
+  for {set round 0} {$round < 8} {incr round} {
+    set grown 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      set output [$inst findITerm Y]
+      set input [$inst findITerm A]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      set on_tree [regexp {^scan_en} [[$output getNet] getName]]
+      if {$input ne "NULL" && [$input getNet] ne "NULL" && [[$input getNet] getName] eq "scan_en"} {
+        set on_tree 1
+      }
+      if {!$on_tree} {
+        continue
+      }
+      set worst 0.0
+      foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+          set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+      }
+      set bigger [next_drive [$inst getMaster]]
+      if {$worst > $target && $bigger ne [$inst getMaster]} {
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $inst swapMaster $bigger
+        $inst setDoNotTouch $kept
+        incr grown
+      }
+    }
+    incr resized $grown
+    if {$grown == 0} {
+      break
+    }
+  }
+  set_case_analysis 0 $port
+  return $resized
 }
 
 # Output pin and input pin of a net's driving instance

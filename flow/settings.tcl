@@ -104,6 +104,8 @@ set scan_inverter_cell INVx2_ASAP7_75t_L
 set scan_buffer_cell BUFx4_ASAP7_75t_L
 set scan_output_gate_cell AND2x2_ASAP7_75t_L
 set scan_enable_fanout 24
+# Both modes hold scan_en constant, so repair never sizes its tree; the layout steps size it to this slew
+set scan_enable_slew 200
 
 # Placement
 set place_density [setting PLACE_DENSITY 0.62]
@@ -137,6 +139,10 @@ set hold_margin [setting HOLD_MARGIN 10]
 set hold_delay_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}
 set hold_buffer_cell BUFx2_ASAP7_75t_R
 set delay_cell_max_load 5.0
+
+# Data slew: the limit is 320 ps at SS and the project aims at 250 ps, so the layout steps repair to
+# 240 ps, because routing adds a little on long nets
+set data_slew_target [setting DATA_SLEW_TARGET 240]
 
 # Routing
 set route_adjustment [setting ROUTE_ADJUSTMENT 0.25]
