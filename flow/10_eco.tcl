@@ -90,7 +90,7 @@ puts "eco: $split trunk buffers added to the scan enable tree"
 puts "eco: [size_scan_enable_tree $scan_enable_slew] scan enable tree cells sized up to $scan_enable_slew ps at SS"
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_hold $eco_hold_margin
+repair_hold $eco_hold_margin -hold_missed_only
 aim_data_slew
 repair_design
 

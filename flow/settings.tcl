@@ -150,6 +150,8 @@ set route_setup_floor [setting ROUTE_SETUP_FLOOR -100]
 set route_drc_iterations 64
 
 # ECO, on sign-off's own parasitics
+# The ECO keeps 2 ps of hold and pads nothing more: its repair otherwise pads ends that meet the margin
+# narrowly, which took 1,887 buffers on release 1.1's layout where hold already met it by 4.9 ps.
 set eco_hold_margin [setting ECO_HOLD_MARGIN 2]
 
 # Finish
