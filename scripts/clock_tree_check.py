@@ -25,6 +25,8 @@ def parse_args():
     parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--sdc", action="append", default=[], metavar="MODE=FILE", help="another SDC for a mode")
+    parser.add_argument("--macro-late-ps", type=float, default=20.0,
+                        help="most that a macro may be clocked after the mean of the registers that drive it")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for one session")
     parser.add_argument("--out", type=Path, default=PROJECT / "build" / "clock_tree")
     return parser.parse_args()
@@ -92,6 +94,24 @@ def read_pins(path):
     return rows
 
 
+def read_macros(path):
+    rows = []
+    with open(path) as file:
+        header = file.readline().split()
+        if header != ["corner", "mode", "clock", "pin", "arrival", "registers", "register_mean"]:
+            raise ValueError(f"{path}: unexpected header {header}")
+        for number, line in enumerate(file, 2):
+            words = line.split()
+            if len(words) != len(header):
+                raise ValueError(f"{path}:{number}: unparsed line {line.strip()!r}")
+            row = dict(zip(header, words))
+            row["arrival"] = float(row["arrival"])
+            row["registers"] = int(row["registers"])
+            row["register_mean"] = float(row["register_mean"]) if row["register_mean"] != "-" else None
+            rows.append(row)
+    return rows
+
+
 def judge(rows):
     """Worst slew and the pins over their limit, each as (slew, row, edge, limit), and the clocks without one."""
     worst = None
@@ -135,6 +155,7 @@ def main():
     items = []
     summary = []
     lines = []
+    macro_records = []
     for corner in args.corners:
         spef, spef_nets, note = choose_spef(args, corner)
         if spef is None and args.parasitics == "spef":
@@ -181,6 +202,28 @@ def main():
                 if role_worst:
                     lines.append(f"  worst {role}: {role_worst[0]:.1f} ps ({role_worst[2]}) {role_worst[1]['pin']}")
 
+            # Hold each macro's clock to the registers that drive its inputs
+            macros_file = pins_file.with_suffix(".macros")
+            try:
+                macros = read_macros(macros_file)
+            except (OSError, ValueError) as error:
+                items.append((f"macro_arrival_{corner}_{mode}", False, f"no macro arrivals: {error}"))
+                macros = None
+            if macros is not None:
+                late = [row for row in macros
+                        if row["register_mean"] is None or row["arrival"] - row["register_mean"] > args.macro_late_ps]
+                lines.append(f"  macro clock pins against the mean of their input registers ({len(macros)} pins):")
+                for row in macros:
+                    mean = row["register_mean"]
+                    offset = f"{row['arrival'] - mean:+.1f}" if mean is not None else "no register"
+                    lines.append(f"    {row['pin']} ({row['clock']}): {row['arrival']:.1f} ps against "
+                                 f"{mean if mean is None else round(mean, 1)} ps over {row['registers']} registers, "
+                                 f"{offset}")
+                detail = (f"{len(macros)} macro clock pins, {len(late)} later than {args.macro_late_ps:g} ps "
+                          f"after their input registers or without one")
+                items.append((f"macro_arrival_{corner}_{mode}", bool(macros) and not late, detail))
+                macro_records.extend(macros)
+
             # Sum up each clock
             for clock in sorted({row["clock"] for row in rows}):
                 mine = [row for row in rows if row["clock"] == clock]
@@ -215,6 +258,11 @@ def main():
         writer = csv.DictWriter(file, fieldnames=fields)
         writer.writeheader()
         writer.writerows(summary)
+    with open(args.out / "macro_clocks.csv", "w", newline="") as file:
+        writer = csv.DictWriter(file, fieldnames=["corner", "mode", "clock", "pin", "arrival", "registers",
+                                                  "register_mean"])
+        writer.writeheader()
+        writer.writerows(macro_records)
     report = ["Clock tree slew, insertion delay and skew", f"layout {args.def_file}", ""]
     report += lines + [""]
     report.append(f"{'corner':6} {'mode':5} {'clock':9} {'pins':>6} {'worst':>6} {'over':>4} {'sinks':>6} "

@@ -241,4 +241,53 @@ foreach row $rows {
 }
 close $file
 puts "$label wrote [llength $rows] pins to $pins_file"
+
+# Compare each macro's clock arrival with the registers of the same clock that drive its inputs
+# A register file's write and read ports take their own clocks, so each clock pin is given the inputs
+# named after it (w* for wclk, r* for rclk).
+set arrivals {}
+foreach row $rows {
+  lassign $row clock_name role pin rise fall arrival
+  if {$arrival ne "-"} {
+    dict set arrivals $pin [list $clock_name $arrival]
+  }
+}
+set macros_file [file rootname $pins_file].macros
+set file [open $macros_file w]
+puts $file "corner mode clock pin arrival registers register_mean"
+set macro_rows 0
+foreach row $rows {
+  lassign $row clock_name role pin rise fall arrival
+  if {$role ne "macro" || $arrival eq "-"} {
+    continue
+  }
+  regexp {^(.*)/([^/]+)$} $pin -> inst_name clock_pin
+  set prefix [dict get {clk "" wclk w rclk r} $clock_pin]
+  set inputs {}
+  set cell [get_cells [string map {[ \\[ ] \\]} $inst_name]]
+  if {[llength $cell] != 1} {
+    puts "$label no single instance $inst_name"
+    exit 1
+  }
+  foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+    set name [get_name $input]
+    if {$name ni {clk wclk rclk} && [string match "$prefix*" $name]} {
+      lappend inputs $input
+    }
+  }
+  set sum 0.0
+  set count 0
+  foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+    set start_name [get_full_name $start]
+    if {[dict exists $arrivals $start_name] && [lindex [dict get $arrivals $start_name] 0] eq $clock_name} {
+      set sum [expr {$sum + [lindex [dict get $arrivals $start_name] 1]}]
+      incr count
+    }
+  }
+  set mean [expr {$count ? [format %.3f [expr {$sum / $count}]] : "-"}]
+  puts $file [join [list $corner $mode $clock_name $pin $arrival $count $mean]]
+  incr macro_rows
+}
+close $file
+puts "$label wrote $macro_rows macro clock pins to $macros_file"
 exit 0

@@ -83,6 +83,9 @@ def main():
                                         "--parasitics", "spef", "--spef-dir",
                                         str(write_spef(args.out, "old_spef", args.def_file))],
          False, "is older than"),
+        ("macro arrival bound of -100 ps", ["--sdc", f"func={write_sdc(args.out, 'loose', 'set_max_transition -clock_path 200 [all_clocks]')}",
+                                            "--macro-late-ps", "-100"] + spef,
+         False, "later than -100 ps"),
     ]
 
     misses = 0
