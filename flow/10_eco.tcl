@@ -140,6 +140,9 @@ puts "eco: $split trunk buffers added to the scan enable tree"
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin
+# Move hold delay that only the shift path needs off shared nets, and repair hold again
+source $flow_dir/shift_delay.tcl
+move_shift_delay $eco_hold_margin $setup_margin
 
 # Let only new and resized cells move into legal places
 foreach inst [$block getInsts] {

@@ -173,6 +173,9 @@ timing_summary cts_built
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+# Move hold delay that only the shift path needs off shared nets, and repair hold again
+source $flow_dir/shift_delay.tcl
+move_shift_delay $hold_margin $setup_margin
 detailed_placement
 check_placement -verbose
 

@@ -31,6 +31,9 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+# Move hold delay that only the shift path needs off shared nets, and repair hold again
+source $flow_dir/shift_delay.tcl
+move_shift_delay $hold_margin $setup_margin
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
