@@ -232,7 +232,7 @@ proc move_shift_delay {hold_margin setup_margin} {
   }
   foreach mux [scan_mux_insts] {
     set net [[$mux findITerm Y] getNet]
-    if {$net ne "NULL" && ![$net isDoNotTouch]} {
+    if {$net ne "NULL"} {
       $net setDoNotTouch 1
       incr held
     }
