@@ -69,7 +69,7 @@ equiv: $(NETLIST)
 # build/pnr and saves its own; the floorplan, power grid and placement also write a DEF.
 # ---------------------------------------------------------------------------
 
-LAYOUT_COMMON := flow/settings.tcl flow/helpers.tcl
+LAYOUT_COMMON := flow/settings.tcl flow/helpers.tcl flow/shift_delay.tcl
 
 floorplan: $(PNR_DIR)/2_power_grid.odb
 

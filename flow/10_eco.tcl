@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/helpers.tcl
+source $flow_dir/shift_delay.tcl
 
 load_corners 9_finish
 read_modes
@@ -91,6 +92,7 @@ puts "eco: [size_scan_enable_tree $scan_enable_slew] scan enable tree cells size
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $eco_hold_margin -hold_missed_only
+move_shift_delay $eco_hold_margin
 aim_data_slew
 repair_design
 

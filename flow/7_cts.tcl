@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/helpers.tcl
+source $flow_dir/shift_delay.tcl
 
 load_corners 6_place
 read_sdc $func_sdc
@@ -59,8 +60,10 @@ estimate_parasitics -placement
 
 # Repair slew, setup and hold at every corner of both modes
 repair_design
+puts "cts: [keep_scan_d_nets] D nets behind scan muxes kept from repair"
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
+move_shift_delay $hold_margin
 aim_data_slew
 repair_design
 puts "cts: [size_scan_enable_tree $scan_enable_slew] scan enable tree cells sized up to $scan_enable_slew ps at SS"

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/helpers.tcl
+source $flow_dir/shift_delay.tcl
 
 load_corners 7_cts
 read_modes
@@ -31,6 +32,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
+move_shift_delay $hold_margin
 aim_data_slew
 repair_design
 detailed_placement
