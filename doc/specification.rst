@@ -598,10 +598,10 @@ Size
 
 The block holds 22 macros (11 a lane) and, at the first synthesis of the
 complete RTL, 138,471 cells with 31,497 flops, of which 30,711 are on
-``core_clk``. The later RTL counts about 127,000 cells and 31,000 flops; the
-runs table gives the count of every synthesis. The planned size is
-therefore about 130,000 cells with 31,000 flops, not the 48,000 cells and
-14,000 flops first estimated. Most flops hold data: per lane the template
+``core_clk``. The later RTL counts about 115,000 to 127,000 cells and
+31,000 flops, and the runs table gives the count of every synthesis. The
+planned size is therefore about 130,000 cells with 31,000 flops, not the
+48,000 cells and 14,000 flops first estimated. Most flops hold data: per lane the template
 directory (2,816), the group path (2,530), the lane queue (2,404), the
 assembly stage (1,626) and the two crossbars (2,690). The cell area is about
 19,300 um2, and each flop grows by 0.073 um2 when it is swapped for its scan
@@ -699,6 +699,14 @@ gate's enable is exactly their load condition. A register that is also
 cleared or loaded by another event has that event in its gate's enable.
 Asynchronous resets act whatever the gate does.
 
+A lane's 64 template directory valid bits share one gate, which opens for
+any directory write and in the cycle after a row write, and each bit keeps
+its own load term. A gate for each valid bit would add 64 gates a lane,
+whose clock pins toggle on every cycle whatever the enable (2.19 fF for an
+ICGx3 at TT against 0.48 fF for a flop), and the tree buffers that each new
+gate brings. Each entry's fields have their own gate, which opens only for
+a write to that entry, so they load without a hold term.
+
 A gate is clocked ahead of its registers by the insertion delay of the
 subtree below it (about 45 ps to 190 ps at the slow corner), and its enable
 loses that much setup slack. Each enable is therefore computed from
@@ -716,8 +724,9 @@ Gate                                           Enable                           
 ``u_ingress.u_head_gate``, ``u_tail_gate``     skid buffer head or tail load               646
 ``u_queue.g_entry[*].u_gate``                  write of that queue entry                   4,096
 ``u_queue.g_header[*].u_gate``                 write of that header entry                  672
-``u_directory.g_entry[*].u_gate``              configuration write to the entry, or a      5,632
-                                               row write that covers it (valid clears)
+``u_directory.g_entry[*].u_gate``              configuration write to the entry (fields)   5,504
+``u_directory.u_valid_gate``                   any directory write, or the cycle after     128
+                                               a row write (valid bits)
 ``u_directory.u_covers_gate``                  row write (covered entries, next cycle)     128
 ``u_config.u_command_gate``                    command beat taken (opcode, address,        526
                                                seed, row word, entry fields)

@@ -83,9 +83,14 @@ module template_directory (
     covers_q <= covers;
   end
 
-  // Write and clear each entry under a gate of its own
-  // A directory entry changes only on a configuration write to it or on a row write that it covers, so
-  // its gate opens for exactly those two events.
+  // Clock the valid bits through one shared gate
+  // The valid bits keep their own load terms under a gate that any write or clear opens. A gate of their
+  // own for each entry would add 64 gate clock pins, which toggle on every cycle.
+  logic valid_clk;
+
+  clock_gate u_valid_gate (.clk(clk), .enable(write_enable || invalidate_q), .test_enable(scan_en), .gated_clk(valid_clk));
+
+  // Write each entry's fields under a gate of its own
   for (genvar t = 0; t < 64; t++) begin : g_entry
     logic write_hit;
     logic clear_hit;
@@ -94,25 +99,25 @@ module template_directory (
     assign write_hit = write_enable && write_index == 6'(t);
     assign clear_hit = invalidate_q && covers_q[t];
 
-    clock_gate u_gate (.clk(clk), .enable(write_hit || clear_hit), .test_enable(scan_en), .gated_clk(entry_clk));
+    clock_gate u_gate (.clk(clk), .enable(write_hit), .test_enable(scan_en), .gated_clk(entry_clk));
 
     always_ff @(posedge entry_clk) begin
-      if (write_hit) begin
-        first_q[t]   <= write_first;
-        rows_q[t]    <= write_rows;
-        beats_q[t]   <= write_beats;
-        bytes_q[t]   <= write_bytes;
-        groups_q[t]  <= write_groups;
-        version_q[t] <= write_version;
-      end
+      first_q[t]   <= write_first;
+      rows_q[t]    <= write_rows;
+      beats_q[t]   <= write_beats;
+      bytes_q[t]   <= write_bytes;
+      groups_q[t]  <= write_groups;
+      version_q[t] <= write_version;
     end
 
     // a write takes precedence over a clear in the same cycle
-    always_ff @(posedge entry_clk or negedge rst_n) begin
+    always_ff @(posedge valid_clk or negedge rst_n) begin
       if (!rst_n) begin
         valid_q[t] <= 1'b0;
-      end else begin
-        valid_q[t] <= write_hit && write_valid;
+      end else if (write_hit) begin
+        valid_q[t] <= write_valid;
+      end else if (clear_hit) begin
+        valid_q[t] <= 1'b0;
       end
     end
   end
