@@ -1,15 +1,16 @@
 #!/usr/bin/env python3
 """Write a miter testbench for each unit that the clock gating change touched.
 
-Each bench runs the gated unit beside its release 1.0 copy on the same random inputs,
-resets included, and compares every output after every clock edge.
+Each bench runs the gated unit beside its copy at a reference commit (release 1.0 unless --base names
+another) on the same random inputs, resets included, and compares every output after every clock edge.
 """
+import argparse
 import re
 import subprocess
-import sys
 from pathlib import Path
 
 BASE_COMMIT = "594fc2a"
+RELEASES = {"594fc2a": "release 1.0", "7594ef2": "release 1.1"}
 UNITS = ["template_directory", "config_unit", "descriptor_fetch", "byte_aligner",
          "group_drain", "offset_allocator", "egress_read", "egress_write"]
 
@@ -68,6 +69,7 @@ COVERS = {
         "write_during_row_write": "new_unit.write_enable && new_unit.invalidate_enable && new_unit.covers[new_unit.write_index]",
         "lookup_of_written_entry": "new_unit.write_enable && new_unit.write_index == new_unit.lookup_index",
         "lookup_of_cleared_entry": "new_unit.invalidate_q && new_unit.covers_q[new_unit.lookup_index]",
+        "record_of_written_entry": "new_unit.write_enable && new_unit.write_index == new_unit.record_index",
     },
     "config_unit": {
         "check_done_pass": "new_unit.check_done && !new_unit.failed_q",
@@ -81,6 +83,15 @@ COVERS = {
                          "header_load": "new_unit.header_load"},
     "egress_read": {"start": "new_unit.start", "issue": "new_unit.issue", "clear": "new_unit.clear"},
     "egress_write": {"publish": "new_unit.publish", "clear": "new_unit.clear"},
+}
+
+# Events counted in the gated copy when the reset is asserted, after the inputs of the cycle are drawn
+RESET_COVERS = {
+    "template_directory": {
+        "reset_during_write": "new_unit.write_enable",
+        "reset_during_clear": "new_unit.invalidate_q && new_unit.covers_q != '0",
+        "reset_during_write_and_clear": "new_unit.write_enable && new_unit.invalidate_q && new_unit.covers_q != '0",
+    },
 }
 
 PORT = re.compile(r"^\s*(input|output)\s+logic\s*((?:\[[^\]]+\])*)\s*(\w+)\s*,?\s*$")
@@ -103,8 +114,8 @@ def ports(text):
     return found
 
 
-def bench(unit, unit_ports):
-    lines = [f"// Miter of the gated {unit} against release 1.0", "", "`timescale 1ns/1ps", "",
+def bench(unit, unit_ports, base_ports, base_name):
+    lines = [f"// Miter of the gated {unit} against {base_name}", "", "`timescale 1ns/1ps", "",
              f"module {unit}_miter;", "",
              "  localparam int CYCLES = 200000;", "",
              "  logic clk = 1'b0;", "  logic rst_n = 1'b0;", "  logic scan_en = 1'b0;"]
@@ -121,7 +132,7 @@ def bench(unit, unit_ports):
         module = unit if copy == "new" else f"{unit}_base"
         connections = []
         for direction, _, name in unit_ports:
-            if name == "scan_en" and copy == "base":
+            if copy == "base" and name not in base_ports:
                 continue
             signal = name if direction == "input" or name in ("clk", "rst_n", "scan_en") else f"{name}_{copy}"
             connections.append(f"    .{name}({signal})")
@@ -143,7 +154,8 @@ def bench(unit, unit_ports):
     lines.append(STIMULUS.get(unit, ""))
     lines += ["  endtask", ""]
     covers = COVERS.get(unit, {})
-    for label in covers:
+    reset_covers = RESET_COVERS.get(unit, {})
+    for label in [*covers, *reset_covers]:
         lines.append(f"  int cover_{label} = 0;")
     lines += ["  int mismatches = 0;", "  int resets = 0;", ""]
     lines += ["  // Compare every output just before the next edge",
@@ -168,6 +180,7 @@ def bench(unit, unit_ports):
               "      if (rst_n && $urandom_range(0, 999) == 0) begin",
               "        resets++;",
               "        #0.3 rst_n = 1'b0;",
+              *[f"        if ({expression}) cover_{label}++;" for label, expression in reset_covers.items()],
               "        repeat ($urandom_range(1, 3)) @(posedge clk);",
               "        #0.2 rst_n = 1'b1;",
               "      end",
@@ -175,7 +188,7 @@ def bench(unit, unit_ports):
     for label, expression in covers.items():
         lines.append(f"      if (rst_n && ({expression})) cover_{label}++;")
     lines += ["    end"]
-    for label in covers:
+    for label in [*covers, *reset_covers]:
         lines.append(f"    $display(\"cover {label} %0d\", cover_{label});")
     lines += [f"    $display(\"{unit}: %0d cycles, %0d resets, %0d mismatches\", CYCLES, resets, mismatches);",
               "    if (mismatches == 0) $display(\"MITER PASS\"); else $display(\"MITER FAIL\");",
@@ -185,15 +198,21 @@ def bench(unit, unit_ports):
 
 
 def main():
-    out = Path(sys.argv[1])
-    out.mkdir(parents=True, exist_ok=True)
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("out", type=Path, help="folder for the benches and the reference copies")
+    parser.add_argument("--base", default=BASE_COMMIT, help=f"reference commit (default {BASE_COMMIT})")
+    args = parser.parse_args()
+    base_name = RELEASES.get(args.base, f"commit {args.base}")
+    args.out.mkdir(parents=True, exist_ok=True)
+    print(f"reference: {base_name} ({args.base})")
     for unit in UNITS:
         new_text = Path(f"rtl/{unit}.sv").read_text()
-        base_text = subprocess.run(["git", "show", f"{BASE_COMMIT}:rtl/{unit}.sv"], check=True,
+        base_text = subprocess.run(["git", "show", f"{args.base}:rtl/{unit}.sv"], check=True,
                                    capture_output=True, text=True).stdout
+        base_ports = {name for _, _, name in ports(base_text)}
         base_text = re.sub(rf"\bmodule\s+{unit}\b", f"module {unit}_base", base_text, count=1)
-        (out / f"{unit}_base.sv").write_text(base_text)
-        (out / f"{unit}_miter.sv").write_text(bench(unit, ports(new_text)))
+        (args.out / f"{unit}_base.sv").write_text(base_text)
+        (args.out / f"{unit}_miter.sv").write_text(bench(unit, ports(new_text), base_ports, base_name))
         print(f"wrote {unit}_miter.sv")
 
 

@@ -1,27 +1,33 @@
 #!/usr/bin/env python3
 """Write the top-level miter: the project's testbench drives a wrapper named order_encoder that
-runs the gated design and the release 1.0 design side by side and compares every output.
+runs the gated design and the design at a reference commit (release 1.0 unless --base names another)
+side by side and compares every output.
 """
+import argparse
 import re
 import subprocess
-import sys
 from pathlib import Path
 
 BASE_COMMIT = "594fc2a"
 
 
-def base_files():
-    listing = subprocess.run(["git", "ls-tree", "--name-only", BASE_COMMIT, "rtl/"], check=True,
+def base_files(base):
+    listing = subprocess.run(["git", "ls-tree", "--name-only", base, "rtl/"], check=True,
                              capture_output=True, text=True).stdout.split()
     return [name for name in listing if name.endswith(".sv")]
 
 
 def main():
-    out = Path(sys.argv[1])
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("out", type=Path, help="folder for the renamed copies and the file list")
+    parser.add_argument("--base", default=BASE_COMMIT, help=f"reference commit (default {BASE_COMMIT})")
+    args = parser.parse_args()
+    out = args.out
     out.mkdir(parents=True, exist_ok=True)
+    print(f"reference: commit {args.base}")
     texts = {}
-    for name in base_files():
-        texts[name] = subprocess.run(["git", "show", f"{BASE_COMMIT}:{name}"], check=True,
+    for name in base_files(args.base):
+        texts[name] = subprocess.run(["git", "show", f"{args.base}:{name}"], check=True,
                                      capture_output=True, text=True).stdout
     modules = set()
     for text in texts.values():

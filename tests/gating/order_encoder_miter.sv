@@ -1,4 +1,4 @@
-// Gated and release 1.0 designs side by side
+// Gated and reference designs side by side
 
 module order_encoder #(
   parameter int LANES       = 2,
@@ -47,7 +47,7 @@ module order_encoder #(
   always @(negedge core_clk) begin
     if (cmd_tready !== base_cmd_tready) begin
       mismatches++;
-      if (mismatches <= 10) $display("MITER MISMATCH [%0t] cmd_tready gated %b release %b", $realtime, cmd_tready, base_cmd_tready);
+      if (mismatches <= 10) $display("MITER MISMATCH [%0t] cmd_tready gated %b reference %b", $realtime, cmd_tready, base_cmd_tready);
     end
   end
 
@@ -55,12 +55,52 @@ module order_encoder #(
   always @(negedge mac_clk) begin
     if ({eg_tvalid, eg_tlast, eg_tkeep, eg_tdata} !== {base_eg_tvalid, base_eg_tlast, base_eg_tkeep, base_eg_tdata}) begin
       mismatches++;
-      if (mismatches <= 10) $display("MITER MISMATCH [%0t] egress gated %b %b release %b %b", $realtime, eg_tvalid,
+      if (mismatches <= 10) $display("MITER MISMATCH [%0t] egress gated %b %b reference %b %b", $realtime, eg_tvalid,
                                      eg_tlast, base_eg_tvalid, base_eg_tlast);
     end
   end
 
+  // Watch the gated design's directory writes and clears
+  logic [LANES-1:0] directory_write;
+  logic [LANES-1:0] directory_clear;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_directory
+    assign directory_write[lane] = u_gated.g_lane[lane].u_lane.u_directory.write_enable;
+    assign directory_clear[lane] = u_gated.g_lane[lane].u_lane.u_directory.invalidate_q;
+  end
+
+  // Count the resets after power-on, and the core resets that meet a directory write or clear
+  int core_resets = 0;
+  int mac_resets = 0;
+  int core_resets_in_write = 0;
+  int core_resets_in_clear = 0;
+  bit powered = 1'b0;
+
+  always @(negedge core_rst_n) begin
+    if (powered) begin
+      core_resets++;
+      if (directory_write != '0) core_resets_in_write++;
+      if (directory_clear != '0) core_resets_in_clear++;
+    end
+  end
+
+  always @(negedge mac_rst_n) begin
+    if (powered) mac_resets++;
+  end
+
+  // The bench holds both resets high at time 0, so power-on ends at the second rise of both
+  int releases = 0;
+
+  always @(posedge core_rst_n or posedge mac_rst_n) begin
+    if (core_rst_n === 1'b1 && mac_rst_n === 1'b1) begin
+      releases++;
+      if (releases == 2) powered = 1'b1;
+    end
+  end
+
   final begin
+    $display("MITER resets after power-on: core %0d (%0d in a directory write, %0d in a directory clear), mac %0d",
+             core_resets, core_resets_in_write, core_resets_in_clear, mac_resets);
     $display("MITER %0d mismatches", mismatches);
   end
 

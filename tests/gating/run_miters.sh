@@ -1,17 +1,22 @@
 #!/bin/sh
-# Miter runs of the gated units against release 1.0
+# Miter runs of the gated units against release 1.0, or against the commit that MITER_BASE names
 #
-# Usage: [MITER_RTL=folder] tests/gating/run_miters.sh [unit ...]
+# Usage: [MITER_RTL=folder] [MITER_BASE=commit] tests/gating/run_miters.sh [unit ...]
 
 set -e
 cd "$(dirname "$0")/../.."
-build=${MITER_BUILD:-build/gating}
+base=${MITER_BASE:-594fc2a}
+if [ -n "$MITER_BASE" ]; then
+  build=${MITER_BUILD:-build/gating/against_$base}
+else
+  build=${MITER_BUILD:-build/gating}
+fi
 units=${*:-"template_directory config_unit descriptor_fetch byte_aligner group_drain offset_allocator egress_read egress_write"}
 
 # Run with the units' own assertions off, since the random inputs break their protocol rules
 
-# Write the benches and the release copies
-python3 -B tests/gating/make_miters.py $build
+# Write the benches and the reference copies
+python3 -B tests/gating/make_miters.py --base $base $build
 
 failed=0
 for unit in $units; do

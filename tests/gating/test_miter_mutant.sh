@@ -2,7 +2,8 @@
 # Show that the miter and the scan gate bench fail on faulty gates
 #
 # The first mutant drops the clear from the beat pointer gate of the egress read side, so a clear no
-# longer reaches the pointer. The miter must report mismatches.
+# longer reaches the pointer. The miter must report mismatches. The second drops the row write from the
+# directory's valid gate, so covered entries stay valid, and the miter against release 1.1 must fail.
 
 set -e
 cd "$(dirname "$0")/../.."
@@ -24,6 +25,19 @@ if MITER_RTL=$mutant MITER_BUILD=build/gating/mutant sh tests/gating/run_miters.
 fi
 echo "mutant caught"
 
+# Close the directory's valid gate to row writes and expect the miter against release 1.1 to fail
+cp rtl/template_directory.sv $mutant/template_directory.sv
+sed -i 's/\.enable(write_enable || invalidate_q)/.enable(write_enable)/' $mutant/template_directory.sv
+grep -q '\.enable(write_enable), .test_enable(scan_en), .gated_clk(valid_clk)' $mutant/template_directory.sv
+echo "running the miter against release 1.1 on the valid gate mutant"
+if MITER_RTL=$mutant MITER_BASE=7594ef2 MITER_BUILD=build/gating/mutant_valid sh tests/gating/run_miters.sh \
+  template_directory; then
+  echo "valid gate mutant not caught"
+  echo "1 passed, 1 failed"
+  exit 1
+fi
+echo "valid gate mutant caught"
+
 # Tie one directory gate's test enable low and expect the scan gate bench to fail
 echo "running the scan gate bench on a gate without scan_en"
 cp rtl/template_directory.sv $mutant/template_directory.sv
@@ -31,8 +45,8 @@ sed -i 's/\.test_enable(scan_en), \.gated_clk(entry_clk)/.test_enable(1'"'"'b0),
 grep -q "test_enable(1'b0)" $mutant/template_directory.sv
 if SCAN_RTL=$mutant SCAN_BUILD=build/gating/scan_mutant sh tests/gating/run_scan_gates.sh; then
   echo "closed gate not caught"
-  echo "1 passed, 1 failed"
+  echo "2 passed, 1 failed"
   exit 1
 fi
 echo "closed gate caught"
-echo "2 passed, 0 failed"
+echo "3 passed, 0 failed"
