@@ -120,7 +120,7 @@ finish: $(PNR_DIR)/final.def
 
 gds: $(PNR_DIR)/final.gds
 
-$(PNR_DIR)/7_cts.odb: $(PNR_DIR)/6_place.odb flow/7_cts.tcl $(FUNC_SDC)
+$(PNR_DIR)/7_cts.odb: $(PNR_DIR)/6_place.odb flow/7_cts.tcl flow/scan_order.tcl $(FUNC_SDC)
 	$(LAYOUT_RUN) -log $(PNR_DIR)/7_cts.log flow/7_cts.tcl
 
 $(PNR_DIR)/8_route.odb: $(PNR_DIR)/7_cts.odb flow/8_route.tcl

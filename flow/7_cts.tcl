@@ -161,6 +161,12 @@ puts "cts: $hung macro clock pins hung on the register tree, $repeated through a
 global_connect
 detailed_placement
 
+# Stitch the scan chains again in clock tree order
+# Neighbours under one leaf buffer need no hold delay on their scan link, which the stitch before the tree
+# could not see.
+source $flow_dir/scan_order.tcl
+order_scan_chains
+
 # Take the port budgets from the tree, in both modes
 read_modes
 set_max_transition $clock_tree_slew -clock_path [all_clocks]
