@@ -260,11 +260,11 @@ clock-gating: scripts/clock_gating.py scripts/open_items_gate.py
 clock-gating-test:
 	$(PYTHON) tests/test_clock_gating.py
 
-# Hand-off views of the final layout: the GDS, the abstract, the netlists and the pin order, then for each
-# corner in a session of its own sign-off's parasitics of that layout and a timing view on them, and for each corner and mode the
-# constraints with their port delays resolved. Each constraints file is read back with the netlist and
-# parasitics in the timer, and any warning, open endpoint or slack better than the committed constraints'
-# stops the build.
+# Hand-off views of the final layout: the GDS, the abstract, the netlists, the pin order and the scan chain
+# order, then for each corner in a session of its own sign-off's parasitics of that layout and a timing view
+# on them, and for each corner and mode the constraints with their port delays resolved. Each constraints
+# file is read back with the netlist and parasitics in the timer, and any warning, open endpoint or slack
+# better than the committed constraints' stops the build.
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
@@ -278,8 +278,8 @@ HANDOFF_CHECKS := $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_M
 
 .PHONY: handoff handoff-test
 
-handoff: $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_ABSTRACT) $(HANDOFF_DIR)/pin_order.rst $(HANDOFF_VIEWS) $(HANDOFF_SDC) \
-	$(HANDOFF_CHECKS)
+handoff: $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_ABSTRACT) $(HANDOFF_DIR)/pin_order.rst $(HANDOFF_DIR)/scan_chains.txt \
+	$(HANDOFF_VIEWS) $(HANDOFF_SDC) $(HANDOFF_CHECKS)
 	$(PYTHON) scripts/handoff_gate.py $(HANDOFF_CHECKS)
 
 $(HANDOFF_DIR)/$(TOP).gds: $(PNR_DIR)/final.gds
@@ -293,6 +293,13 @@ $(HANDOFF_ABSTRACT) &: $(HANDOFF_LAYOUT) flow/11_handoff.tcl
 
 $(HANDOFF_DIR)/pin_order.rst: $(HANDOFF_DIR)/pin_order.csv scripts/pin_order.py
 	$(PYTHON) scripts/pin_order.py $< $@
+
+# The clock tree stage writes the chain order that the final layout keeps. A listing newer than the final DEF
+# comes from a layout that was not finished, so it stops the hand-off.
+$(HANDOFF_DIR)/scan_chains.txt: $(PNR_DIR)/scan_chains.txt $(HANDOFF_LAYOUT)
+	@[ ! $< -nt $(HANDOFF_LAYOUT) ] || { echo "$< is newer than $(HANDOFF_LAYOUT): finish the layout again"; exit 1; }
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
 
 $(HANDOFF_DIR)/$(TOP).%.lib $(HANDOFF_DIR)/$(TOP).%.$(RC_RULES).spef: $(HANDOFF_LAYOUT) $(FUNC_SDC) flow/handoff_views.tcl flow/timer_settings.tcl $(TIMING_HOOK) \
 	$(BUILD)/signoff/$(TOP)/parasitics/%.spef

@@ -509,13 +509,32 @@ so it is low whenever ``scan_en`` is low. ``scan_en`` reaches the flops and
 the clock gates through a buffer tree, and every clock gate passes the clock
 while it is high.
 
-The chain order file is ``build/pnr/scan_chains.txt``, written by the stitch
-of the layout build. It is not among the hand-off views, so you take it from
-the build that made the hand-off. Each chain starts with a line ``chain N
-CLOCK FLOPS scan_in[N] scan_out[N]`` and lists its flops below it by
-instance name, in shift order from ``scan_in``. The chains are stitched
-again with every layout, so use only the file of the layout whose netlist
-you have.
+Chip-level test generation reads the chain order from ``scan_chains.txt``
+in the hand-off (``build/handoff/scan_chains.txt``). The chains are stitched
+by location after the first placement and ordered again once the clock tree
+is built, so that neighbours share a leaf buffer of the tree wherever the
+placement allows. The clock tree stage writes the final order to
+``build/pnr/scan_chains.txt``, and no later stage changes the chains.
+``make handoff`` copies that file beside the netlist, and stops if it is
+newer than the final layout, because it would then belong to a layout that
+was not finished. Release 1.1's hand-off does not carry the file, so for
+that release you take it from the build that made the hand-off.
+
+Each chain starts with a line ``chain N CLOCK FLOPS scan_in[N]
+scan_out[N]`` and lists its flops below it, one a line, in shift order: the
+first flop takes ``scan_in[N]`` and the last drives ``scan_out[N]``. A flop
+is named as in the layout database, with a backslash before each bracket
+(``g_lane\[1\].u_lane.u_directory.version_q\[359\]$_DFFE_PP_``). Drop the
+backslashes to find it in the hand-off netlist. Where a flop has a scan mux
+in front of it (the asynchronous-reset flops), the mux's ``A2`` input takes
+the scan data. The order changes with every layout, so use only the file of
+the hand-off whose netlist you have.
+
+On the clock tree stage of commit ``d7a66dc``, run on release 1.1's placed
+layout, 29,106 of the 31,059 links join two flops under the same leaf
+buffer, against 12,915 in release 1.1's order, and ``make scan-sim``
+shifted all 42 chains in the new order on a netlist written from that
+stage.
 
 In the eighth sign-off, ``make scan-sim`` shifted all 42 chains (31,101
 flops) through on the final netlist of the layout of commit ``fb08fdb``, in
@@ -624,6 +643,8 @@ File                                         Contents
 ``pin_order.csv``, ``pin_order.rst``         every signal pin with its edge, position, layer
                                              and width (also the Stitchwort-ENC pin order
                                              document)
+``scan_chains.txt``                          scan chain order: each chain's clock, length and
+                                             ports, and its flops in shift order (Scan)
 ===========================================  ==================================================
 
 ``build/handoff/work`` holds the logs of each step. The technology set-up is

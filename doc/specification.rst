@@ -686,7 +686,11 @@ Every flop except the four reset synchronizer flops is on a scan chain. The
 42 chains (40 on ``core_clk``, 2 on ``mac_clk``) never mix the clocks and
 hold at most 800 flops each. The scan flops have only an inverted output, so
 each chain inverts at every stage. Asynchronous-reset flops take a scan mux
-in front of their data input. ``scan_en`` is buffered as a tree.
+in front of their data input. ``scan_en`` is buffered as a tree. The chains
+are stitched by location after the first placement and ordered again once
+the clock tree is built, so that chain neighbours share a leaf buffer, or
+else a clock gate, wherever the placement allows. A link between two flops
+under one leaf buffer needs no hold delay.
 
 Clock gates
 ~~~~~~~~~~~
