@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/helpers.tcl
 source $flow_dir/shift_delay.tcl
+source $flow_dir/scan_order.tcl
 
 load_corners 6_place
 read_sdc $func_sdc
@@ -45,6 +46,11 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -no_i
 
 global_connect
 detailed_placement
+
+# Stitch the scan chains again in clock tree order
+# Neighbours under one leaf buffer need no hold delay on their scan link, which the stitch before the tree
+# could not see.
+order_scan_chains
 
 # Take the port budgets from the tree, in both modes
 read_modes
