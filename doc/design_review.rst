@@ -327,3 +327,68 @@ configuration unit's miter with line coverage: the branch is taken 332
 times in 200,000 cycles with no mismatch against release 1.0, and the
 count is seen to fail on a coverage file where it is zero or missing. The
 miter's commands are random, not legal templates.
+
+Hold and area recovery review
+-----------------------------
+
+Release 1.2 recovers hold buffers and cell area at their causes on the
+frozen outline. Its plan was read against the requirements before the work,
+and five faults were found in it, which the plan and the flow now avoid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The 0.25 ns slew aim had nothing in the flow aimed at it, and delay
+       cells on macro pins or on loaded nets would raise the slew.
+     - high
+     - The last repair of each layout stage runs with a data slew limit of
+       240 ps in both modes, the scan enable tree is sized from its
+       measured slew at SS, and a delay cell that drives more than 5 fF or
+       a macro pin gets a BUFx2 behind it.
+     - ``make hold-census``, which reads the slew of every pin at SS, the
+       scan enable tree included, and fails above 0.25 ns on the final
+       layout; sign-off's electrical check
+   * - 2
+     - A macro clock moved by hand can break the 60 ps clock-path limit,
+       and a macro clocked with its registers still needs hold delay for
+       its flat 50 ps hold time.
+     - high
+     - The tree builder drives each macro clock pin from a leaf of its own
+       beside the pin. A macro whose inputs keep 100 ps of setup at SS is
+       clocked one tree level early by feeding that leaf from the net above
+       its parent, so the pin keeps its leaf's slew.
+     - The tree stage's clock-pin slew report, ``make clock-check`` (slew
+       of every tree pin and each macro's arrival against its input
+       registers), and the hold buffers on the macros' inputs in the hold
+       census before and after
+   * - 3
+     - Finding 7 of the clock gating review with a gate for each entry's
+       valid bit adds 128 gates and their subtrees, whose clock pins toggle
+       on every cycle, against the power bound.
+     - medium
+     - Each lane's 64 valid bits share one gate, opened by any entry write
+       or row write, with a load term each: two gates more in all.
+     - The power estimate at the tree stage and sign-off's power
+   * - 4
+     - Delay cells freed from the dont-use list for every repair would be
+       taken as repeaters by slew and setup repair.
+     - high
+     - Their dont-use is lifted only around each hold repair and set again
+       before any other repair.
+     - ``make hold-census``, which fails if a cell that is not a hold
+       buffer is one of the kit's delay cells
+   * - 5
+     - A baseline taken from the final netlist and judged against runs at
+       the tree stage mixes the fix with the stage, since each stage adds
+       hold buffers on other parasitics and margins.
+     - medium
+     - Release 1.1 is measured at the tree stage and on the final layout,
+       and each is compared with the same stage.
+     - The run record Hold buffer baseline
