@@ -44,6 +44,7 @@ test:
 	$(PYTHON) tests/test_layout_picture.py
 	$(PYTHON) tests/test_ci_steps.py
 	$(PYTHON) tests/test_clock_gating.py
+	$(PYTHON) tests/test_hold_census.py
 
 # Synthesis
 synth: $(NETLIST)
@@ -504,7 +505,36 @@ clock-tests: $(PNR_DIR)/final.def
 	$(PYTHON) tests/test_clock_tree_check.py --layout '$(LAYOUT_RUN)' --def $(PNR_DIR)/final.def \
 	  --spef-dir $(BUILD)/signoff/$(TOP)/parasitics --out $(BUILD)/clock_tree_test
 
-signoff-checks: scan-sim xcheck final-checks
+# Hold buffers by the path that they serve, cells and area by kind, and the slew of every pin at SS in both
+# modes, the scan enable tree with the functional constraints' case analysis lifted, each mode in a session of
+# its own. It reads the final layout or a stage database (CENSUS_LAYOUT) as it stands, with sign-off's SS
+# parasitics where they belong to it, else the layout tool's extraction of a routed layout or its placement
+# estimate; CENSUS_PARASITICS=spef insists on sign-off's. CENSUS_BOUNDS=1 holds the final layout to the bounds
+# of release 1.2 (hold buffers, cells, worst slew), as make signoff does.
+CENSUS_LAYOUT ?= $(PNR_DIR)/final.def
+CENSUS_SPEF ?= $(BUILD)/signoff/$(TOP)/parasitics/SS.spef
+CENSUS_PARASITICS ?= auto
+CENSUS_BOUNDS ?= 0
+CENSUS_DIR = $(BUILD)/hold_census/$(basename $(notdir $(CENSUS_LAYOUT)))
+CENSUS_MODES := func shift lifted
+
+.PHONY: hold-census
+
+hold-census: scripts/hold_census.tcl scripts/hold_census.py scripts/open_items_gate.py
+	@test -f $(CENSUS_LAYOUT) || { echo "hold-census: no layout $(CENSUS_LAYOUT)"; exit 1; }
+	rm -rf $(CENSUS_DIR) && mkdir -p $(CENSUS_DIR)
+	@for mode in $(CENSUS_MODES); do \
+	  CENSUS_MODE=$$mode CENSUS_LAYOUT=$(abspath $(CENSUS_LAYOUT)) CENSUS_SPEF=$(abspath $(CENSUS_SPEF)) \
+	    CENSUS_PARASITICS=$(CENSUS_PARASITICS) CENSUS_DIR=$(abspath $(CENSUS_DIR)) \
+	    $(LAYOUT_RUN) -log $(CENSUS_DIR)/$$mode.log scripts/hold_census.tcl > /dev/null \
+	    || { tail -n 5 $(CENSUS_DIR)/$$mode.log; exit 1; }; \
+	  grep '^hold_census' $(CENSUS_DIR)/$$mode.log; \
+	done
+	$(PYTHON) scripts/open_items_gate.py hold-census -- $(PYTHON) scripts/hold_census.py --dir $(CENSUS_DIR) \
+	  --scan-listing $(SCAN_LISTING) --out $(CENSUS_DIR)/report.rst $(if $(filter 1,$(CENSUS_BOUNDS)),--bounds)
+
+signoff-checks: CENSUS_BOUNDS = 1
+signoff-checks: scan-sim xcheck final-checks hold-census
 
 
 dft-tests: $(LAYOUT_NETLIST)
