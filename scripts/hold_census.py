@@ -783,27 +783,30 @@ def main():
     progress(f"{len(traced)} scan chains, {len(links):,} links, {time.monotonic() - started:.0f} s")
 
     # Find the scan enable and test mode trees, which both modes hold constant
-    tree_nets = set()
+    tree_of = {}
     for port in ("scan_en", "test_mode"):
         if port not in design.ports or design.ports[port][1] is None:
             raise Failure(f"the netlist has no connected port {port}")
+        nets = set()
         pending = [design.ports[port][1]]
         while pending:
             net = pending.pop()
-            if net in tree_nets:
+            if net in nets:
                 continue
-            tree_nets.add(net)
+            nets.add(net)
             for load_cell, load_pin in design.loads.get(net, []):
                 if load_cell != PORT and (BUFFER.match(design.master(load_cell))
                                           or INVERTER.match(design.master(load_cell))):
                     pending.append(design.net(load_cell, "Y"))
-    tree_pins = {"scan_en", "test_mode"}
-    for net in tree_nets:
-        for cell, pin in design.loads.get(net, []) + ([design.driver[net]] if net in design.driver else []):
-            tree_pins.add(pin if cell == PORT else f"{cell}/{pin}")
-    tree_pins &= names
+        pins = {port}
+        for net in nets:
+            for cell, pin in design.loads.get(net, []) + ([design.driver[net]] if net in design.driver else []):
+                pins.add(pin if cell == PORT else f"{cell}/{pin}")
+        tree_of[port] = pins & names
+    tree_pins = tree_of["scan_en"] | tree_of["test_mode"]
+
     # The ports keep their driving cells' slew under case analysis, so only cell pins tell
-    lifted_live = sum(1 for pin in tree_pins if "/" in pin and slews["lifted"][pin] > 0)
+    lifted_live = sum(1 for pin in tree_of["scan_en"] if "/" in pin and slews["lifted"][pin] > 0)
     if lifted_live == 0:
         raise Failure("the lifted session gives the scan enable tree no slew, so its case analysis was not lifted")
 
@@ -834,10 +837,11 @@ def main():
     macro_pins = [pin for pin in names if cell_of(pin) in design.cells and kinds[cell_of(pin)] == "macro"]
     other_pins = [pin for pin in names if pin not in tree_pins]
     worst_text = rst_table(slew_headers, worst_rows(names), right=(3,))
-    tree_text = rst_table(slew_headers, worst_rows(tree_pins), right=(3,))
+    tree_text = rst_table(slew_headers, worst_rows(tree_of["scan_en"]), right=(3,))
     hold_slew_text = rst_table(slew_headers, worst_rows(hold_pins), right=(3,)) if hold_pins else None
     mark_rows = []
-    for label, pins in (("every pin", names), ("scan enable and test mode trees", tree_pins),
+    for label, pins in (("every pin", names), ("scan enable tree", tree_of["scan_en"]),
+                        ("test mode tree", tree_of["test_mode"]),
                         ("hold buffers", hold_pins), ("macro pins", macro_pins), ("pins off those trees", other_pins)):
         values = [worst_slew[pin][0] / 1000 for pin in pins]
         mark_rows.append([label, f"{len(values):,}", f"{max(values, default=0):.3f}",
@@ -916,8 +920,8 @@ def main():
             link_text,
             f"{len(traced)} chains of {elements:,} flops traced from their ports through the netlist; "
             f"{listing_check.split(' ', 1)[1]}."]),
-        ("Slew at SS", [mark_text, "Worst pins:", worst_text, "Worst pins of the scan enable and test mode trees "
-                        "(lifted: the functional constraints without their case analysis):", tree_text]
+        ("Slew at SS", [mark_text, "Worst pins:", worst_text, "Worst pins of the scan enable tree (lifted: the functional "
+                        "constraints without their case analysis on scan_en and test_mode):", tree_text]
          + (["Worst pins of hold buffers:", hold_slew_text] if hold_slew_text else [])),
         ("Load against the Liberty limit", [
             capacitance_text,
