@@ -209,12 +209,13 @@ SIGNOFF_REBUILT = $(HANDOFF_DIR)/pin_order.rst
 .PHONY: signoff signoff-record signoff-release signoff-quick picture handoff
 
 # The own checks run in a second make, which names the layout netlist once the layout exists, and
-# sign-off runs whatever they find. The clock tree check and the timing report then read sign-off's
-# parasitics of the same layout.
+# sign-off runs whatever they find. The clock tree check, the hold census and the timing report then read
+# sign-off's parasitics of the same layout.
 signoff: $(SIGNOFF_INPUTS) $(SIGNOFF_REBUILT)
 	@status=0; $(MAKE) signoff-checks || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) clock-check CLOCK_PARASITICS=spef || status=1; \
+	$(MAKE) hold-census CENSUS_PARASITICS=spef CENSUS_BOUNDS=1 || status=1; \
 	$(MAKE) timing-report || status=1; \
 	$(MAKE) clock-gating || status=1; \
 	exit $$status
@@ -543,8 +544,7 @@ hold-census: scripts/hold_census.tcl scripts/hold_census.py scripts/open_items_g
 	$(PYTHON) scripts/open_items_gate.py hold-census -- $(PYTHON) scripts/hold_census.py --dir $(CENSUS_DIR) \
 	  --scan-listing $(SCAN_LISTING) --out $(CENSUS_DIR)/report.rst $(if $(filter 1,$(CENSUS_BOUNDS)),--bounds)
 
-signoff-checks: CENSUS_BOUNDS = 1
-signoff-checks: scan-sim xcheck final-checks hold-census
+signoff-checks: scan-sim xcheck final-checks
 
 
 dft-tests: $(LAYOUT_NETLIST)
