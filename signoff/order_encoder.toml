@@ -66,6 +66,16 @@ reason = "message FIFO entries, written on core_clk before the Gray write pointe
 figure = "power_mw"
 max = 168
 
+# Goals of the hold and area recovery (README, Release 1.2): keep what the clock gating recovered, and take
+# the cell area back to 23,400 um2 (the hold census holds the hold buffers, cells and worst slew)
+[[goal]]
+figure = "power_mw"
+max = 163.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 23400
+
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.050
