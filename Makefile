@@ -101,7 +101,15 @@ $(PNR_DIR)/6_place.odb: $(PNR_DIR)/5_scan_stitch.odb flow/6_place.tcl $(FUNC_SDC
 GATE_SPEF ?=
 GATE_STAGE ?= 7_cts
 
-.PHONY: gate-enables
+# Power of a stage at TT with one activity on every input, to compare layouts of one netlist
+POWER_STAGE ?= 7_cts
+
+.PHONY: gate-enables power-estimate
+
+power-estimate: $(PNR_DIR)/$(POWER_STAGE).odb scripts/power_estimate.tcl
+	POWER_STAGE=$(POWER_STAGE) $(LAYOUT_RUN) -log $(PNR_DIR)/power_estimate_$(POWER_STAGE).log scripts/power_estimate.tcl \
+	  > /dev/null || { tail -n 5 $(PNR_DIR)/power_estimate_$(POWER_STAGE).log; exit 1; }
+	grep '^power_estimate' $(PNR_DIR)/power_estimate_$(POWER_STAGE).log
 
 gate-enables: $(PNR_DIR)/$(GATE_STAGE).odb flow/gate_enables.tcl
 	GATE_STAGE=$(GATE_STAGE) GATE_SPEF=$(GATE_SPEF) $(LAYOUT_RUN) -log $(PNR_DIR)/gate_enables_$(GATE_STAGE).log flow/gate_enables.tcl > /dev/null
