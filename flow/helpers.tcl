@@ -395,9 +395,10 @@ proc macro_input_setup {inst clock_pin} {
 # Clock a macro one tree level early where its inputs have the setup slack for it
 # The builder gives each macro clock pin a leaf of its own; fed from the net above its parent, that leaf
 # clocks the macro about one buffer stage ahead of its registers, which spares hold delay on every input
-# because the macros need 50 ps of hold at every corner.
+# because the macros need 50 ps of hold at every corner. The longer net above can break the tree's slew
+# target, so the leaves on a net that does are put back.
 proc clock_macros_early {needed} {
-  set moved {}
+  set moves {}
   foreach inst [sort_by_name [[ord::get_db_block] getInsts]] {
     if {![is_macro [$inst getMaster]]} {
       continue
@@ -425,16 +426,54 @@ proc clock_macros_early {needed} {
       }
       set input [[$leaf getInst] findITerm A]
       set parent_net [$input getNet]
+      set upper_net [[[$parent getInst] findITerm A] getNet]
       $input disconnect
-      $input connect [[[$parent getInst] findITerm A] getNet]
-      if {[llength [$parent_net getITerms]] == 1} {
-        odb::dbInst_destroy [$parent getInst]
-        odb::dbNet_destroy $parent_net
-      }
-      lappend moved [list $inst $clock_pin $slack]
-      puts [format "macro clock: %s/%s one level early, input setup %.1f ps before" [$inst getName] \
-        $clock_pin $slack]
+      $input connect $upper_net
+      lappend moves [list $inst $clock_pin $slack $input $parent_net $upper_net]
     }
   }
-  return [llength $moved]
+
+  # Put back the leaves on a net whose slew at SS passes the tree's target
+  estimate_parasitics -placement
+  set over {}
+  foreach move $moves {
+    set upper_net [lindex $move 5]
+    set worst 0.0
+    foreach iterm [$upper_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+    if {$worst > $::clock_tree_slew} {
+      dict set over [$upper_net getName] $worst
+    }
+  }
+  set early 0
+  foreach move $moves {
+    lassign $move inst clock_pin slack input parent_net upper_net
+    if {[dict exists $over [$upper_net getName]]} {
+      $input disconnect
+      $input connect $parent_net
+      puts [format "macro clock: %s/%s kept with its registers, %.1f ps of slew on %s when early" \
+        [$inst getName] $clock_pin [dict get $over [$upper_net getName]] [$upper_net getName]]
+      continue
+    }
+    puts [format "macro clock: %s/%s one level early, input setup %.1f ps before" [$inst getName] \
+      $clock_pin $slack]
+    incr early
+  }
+
+  # Remove the parent buffers left with no load
+  set parents {}
+  foreach move $moves {
+    dict set parents [[lindex $move 4] getName] [lindex $move 4]
+  }
+  dict for {name parent_net} $parents {
+    if {[llength [$parent_net getITerms]] == 1} {
+      odb::dbInst_destroy [[net_driver $parent_net] getInst]
+      odb::dbNet_destroy $parent_net
+    }
+  }
+  return $early
 }
