@@ -72,7 +72,6 @@ repair_hold $hold_margin
 move_shift_delay $hold_margin
 aim_data_slew
 repair_design
-puts "cts: [size_scan_enable_tree $scan_enable_slew] scan enable tree cells sized up to $scan_enable_slew ps at SS"
 detailed_placement
 check_placement -verbose
 

@@ -319,7 +319,8 @@ proc next_drive {master} {
 
 # Size the scan enable tree up where its slew at the slow corner passes the target
 # Both modes hold scan_en constant, so no repair sees this tree; its case analysis is lifted while it is
-# measured.
+# measured. It needs extracted or read parasitics: the placement estimate leaves out nets under case
+# analysis, and read the tree's worst slew as 43 ps where it was 656 ps.
 proc size_scan_enable_tree {target} {
   set port [get_ports scan_en]
   unset_case_analysis $port
