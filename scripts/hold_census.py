@@ -34,7 +34,7 @@ RESET_SYNCHRONIZERS = re.compile(r"^(u_core_reset|u_mac_reset)\.")
 PORT = "<port>"
 
 # Cells that the layout steps insert, by the names that they give them
-HOLD_NAME = re.compile(r"^hold\d+$")
+HOLD_NAME = re.compile(r"^hold(_drive)?\d+$")
 REPAIR_NAME = re.compile(r"^rebuffer\d+$")
 PORT_BUFFER_NAME = re.compile(r"^(input|output|port_buffer)\d+$")
 SCAN_ENABLE_NAME = re.compile(r"^scan_en_(buf|inv|trunk)_")
