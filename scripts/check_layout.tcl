@@ -88,9 +88,20 @@ if {[file exists $netlist_file]} {
   }
   unset text
   set start [expr {($start_area + $macro_area) / $core_area}]
-  result utilization [expr {abs($start - $start_utilization) <= 0.005}] \
-    [format "starting %.2f%% from the synthesized netlist, wanted %.0f%%; placed %.2f%%" \
-      [expr {100 * $start}] [expr {100 * $start_utilization}] [expr {100 * $placed}]]
+
+  # A frozen outline was sized at RTL freeze, so a later netlist may only start below that utilization
+  if {$frozen_die ne "none"} {
+    lassign $frozen_die frozen_width frozen_height
+    set same_die [expr {abs($die_width - $frozen_width) < 0.001 && abs($die_height - $frozen_height) < 0.001}]
+    result utilization [expr {$same_die && $start <= $start_utilization + 0.005}] \
+      [format "starting %.2f%% from the synthesized netlist on the frozen die %s x %s um (die %.3f x %.3f um),\
+at most %.0f%%; placed %.2f%%" [expr {100 * $start}] $frozen_width $frozen_height $die_width $die_height \
+        [expr {100 * $start_utilization}] [expr {100 * $placed}]]
+  } else {
+    result utilization [expr {abs($start - $start_utilization) <= 0.005}] \
+      [format "starting %.2f%% from the synthesized netlist, wanted %.0f%%; placed %.2f%%" \
+        [expr {100 * $start}] [expr {100 * $start_utilization}] [expr {100 * $placed}]]
+  }
 } else {
   result utilization 0 "no synthesized netlist $netlist_file"
 }

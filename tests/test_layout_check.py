@@ -121,6 +121,18 @@ def main():
                             .replace("[file dirname [file normalize [info script]]]", f"{{{PROJECT / 'flow'}}}"))
     cases.append(("signals on M8 in the settings", PLACED_DEF, bad_settings, "routing_layers", "beyond M1"))
 
+    # Freeze the outline at a smaller die, and size it for a lower utilization than the netlist needs
+    small_settings = WORK / "settings_small_die.tcl"
+    small_settings.write_text(settings.replace("{305.424 218.160}", "{300.000 214.286}")
+                              .replace("[file dirname [file normalize [info script]]]", f"{{{PROJECT / 'flow'}}}"))
+    cases.append(("frozen die other than the layout's", PLACED_DEF, small_settings, "utilization",
+                  "on the frozen die 300.000"))
+    full_settings = WORK / "settings_full.tcl"
+    full_settings.write_text(settings.replace("set start_utilization 0.48", "set start_utilization 0.40")
+                             .replace("[file dirname [file normalize [info script]]]", f"{{{PROJECT / 'flow'}}}"))
+    cases.append(("netlist over the frozen outline's utilization", PLACED_DEF, full_settings, "utilization",
+                  "at most 40%"))
+
     misses = 0
     for title, def_file, settings_file, item, detail in cases:
         print(f"test: {title}")
