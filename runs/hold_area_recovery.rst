@@ -116,6 +116,43 @@ macro data inputs and on the functional inputs of scan flops, where the
 global routes' wires took hold slack that the placement estimate had
 shown.
 
+Hold buffers on the macros' inputs, by macro (release 1.1's final layout on sign-off's SS
+parasitics, this flow's tree stage and final layout on the layout tool's estimate and extraction):
+
+==========================  ==============  ==============  ==============
+Macro                       1.1, final      Tree stage      Final
+==========================  ==============  ==============  ==============
+lane 0 egress g_bank[0]     122             0               0
+lane 0 egress g_bank[1]     94              0               0
+lane 0 egress g_bank[2]     138             0               0
+lane 0 egress g_bank[3]     152             0               0
+lane 0 store u_high         123             20              28
+lane 0 store u_low          169             124             124
+lane 0 staging g_bank[0]    18              28              28
+lane 0 staging g_bank[1]    165             85              132
+lane 0 staging g_bank[2]    210             20              68
+lane 0 staging g_bank[3]    241             60              98
+lane 0 session table        161             14              52
+lane 1 egress g_bank[0]     240             135             135
+lane 1 egress g_bank[1]     164             132             136
+lane 1 egress g_bank[2]     180             124             124
+lane 1 egress g_bank[3]     166             122             128
+lane 1 store u_high         140             20              60
+lane 1 store u_low          199             128             128
+lane 1 staging g_bank[0]    8               0               0
+lane 1 staging g_bank[1]    71              40              60
+lane 1 staging g_bank[2]    231             104             122
+lane 1 staging g_bank[3]    290             120             120
+lane 1 session table        197             0               6
+total                       3,479           1,276           1,549
+==========================  ==============  ==============  ==============
+
+Lane 0's egress banks, whose write clocks go one level early, need none.
+Lane 1's stay with their registers, because the nets above their leaves
+would have passed the tree's slew target, and keep about 130 each. The
+descriptor stores stay with their registers by their setup, and their low
+halves keep most of theirs.
+
 Not done or open
 ----------------
 
