@@ -60,13 +60,29 @@ module order_encoder #(
     end
   end
 
-  // Watch the gated design's directory writes and clears
+  // Watch the gated design's directory writes, clears, row writes and lookups
   logic [LANES-1:0] directory_write;
   logic [LANES-1:0] directory_clear;
+  logic [LANES-1:0] directory_row;
+  logic [LANES-1:0] directory_lookup;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_directory
     assign directory_write[lane] = u_gated.g_lane[lane].u_lane.u_directory.write_enable;
     assign directory_clear[lane] = u_gated.g_lane[lane].u_lane.u_directory.invalidate_q;
+    assign directory_row[lane] = u_gated.g_lane[lane].u_lane.u_directory.invalidate_enable;
+    assign directory_lookup[lane] = u_gated.g_lane[lane].u_lane.u_fetch.start
+                                    || u_gated.g_lane[lane].u_lane.u_fetch.started_q;
+  end
+
+  // Count the directory writes, and those that meet a row write, a clear or a lookup in their lane
+  int directory_writes = 0;
+  int writes_meeting_row = 0;
+  int writes_meeting_lookup = 0;
+
+  always @(posedge core_clk) begin
+    directory_writes += $countones(directory_write);
+    writes_meeting_row += $countones(directory_write & (directory_row | directory_clear));
+    writes_meeting_lookup += $countones(directory_write & directory_lookup);
   end
 
   // Count the resets after power-on, and the core resets that meet a directory write or clear
@@ -101,6 +117,8 @@ module order_encoder #(
   final begin
     $display("MITER resets after power-on: core %0d (%0d in a directory write, %0d in a directory clear), mac %0d",
              core_resets, core_resets_in_write, core_resets_in_clear, mac_resets);
+    $display("MITER directory writes %0d, %0d meeting a row write or clear, %0d meeting a lookup",
+             directory_writes, writes_meeting_row, writes_meeting_lookup);
     $display("MITER %0d mismatches", mismatches);
   end
 

@@ -1,7 +1,7 @@
 #!/bin/sh
 # Miter runs of the gated units against release 1.0, or against the commit that MITER_BASE names
 #
-# Usage: [MITER_RTL=folder] [MITER_BASE=commit] tests/gating/run_miters.sh [unit ...]
+# Usage: [MITER_RTL=folder] [MITER_BASE=commit] [MITER_SEED=n] tests/gating/run_miters.sh [unit ...]
 
 set -e
 cd "$(dirname "$0")/../.."
@@ -30,7 +30,7 @@ for unit in $units; do
     failed=$((failed + 1))
     continue
   }
-  $build/obj_$unit/${unit}_miter > $build/$unit.log 2>&1 || true
+  $build/obj_$unit/${unit}_miter ${MITER_SEED:+"+verilator+seed+$MITER_SEED"} > $build/$unit.log 2>&1 || true
   grep -v '^- ' $build/$unit.log | tail -n 12
   if [ "$(grep -v '^- ' $build/$unit.log | tail -n 1)" != "MITER PASS" ]; then
     failed=$((failed + 1))

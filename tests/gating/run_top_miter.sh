@@ -34,7 +34,7 @@ for test in $tests; do
     mac=$(grep -c 'reset, core 0 mac 1$' $build/$test.log || true)
     both=$(grep -c 'reset, core 1 mac 1$' $build/$test.log || true)
     echo "$test: pass, $(grep -c '^bench:' $build/$test.log) notes, resets core alone $core, mac alone $mac, both $both"
-    grep '^MITER resets' $build/$test.log | sed 's/^/  /' || true
+    grep '^MITER resets\|^MITER directory' $build/$test.log | sed 's/^/  /' || true
   else
     failed=$((failed + 1))
     echo "$test: failed (exit $status)"
