@@ -325,8 +325,9 @@ handoff-test: $(HANDOFF_WORK)/check.SS.func.log
 	LAYOUT=$(LAYOUT) TIMING_HOOK=$(TIMING_HOOK) THREADS=$(THREADS) $(PYTHON) tests/test_handoff_check.py
 
 # The clock-gated units and top against release 1.0 in Verilator, the template directory and top against
-# release 1.1, every gate under scan_en, and the same benches on broken gate enables and a closed test enable
-# (tests/gating, design review)
+# release 1.1, resets asserted in directory writes and clears against release 1.1, every gate under scan_en,
+# and the same benches on broken gate enables, a lost valid reset and a closed test enable (tests/gating,
+# design review)
 .PHONY: gating-review
 
 gating-review:
@@ -334,6 +335,7 @@ gating-review:
 	sh tests/gating/run_top_miter.sh
 	MITER_BASE=7594ef2 sh tests/gating/run_miters.sh template_directory
 	MITER_BASE=7594ef2 sh tests/gating/run_top_miter.sh
+	MITER_BASE=7594ef2 sh tests/gating/run_directory_resets.sh
 	sh tests/gating/run_scan_gates.sh
 	sh tests/gating/test_miter_mutant.sh
 	sh tests/gating/run_wrap_coverage.sh
