@@ -340,6 +340,14 @@ gating-review:
 	sh tests/gating/test_miter_mutant.sh
 	sh tests/gating/run_wrap_coverage.sh
 
+# Unknown directory valid bits in four-state testbench runs of the RTL and the synthesized netlist, and the same
+# run on a netlist whose valid flops lost their reset
+.PHONY: valid-unknowns
+
+valid-unknowns: $(NETLIST)
+	SIM=$(SIM) VALID_NETLIST=$(NETLIST) KIT_VERILOG=$(KIT_VERILOG) sh tests/gating/run_valid_unknowns.sh
+	SIM=$(SIM) VALID_NETLIST=$(NETLIST) KIT_VERILOG=$(KIT_VERILOG) sh tests/gating/test_valid_unknowns.sh
+
 # Floorplan picture of the final layout in doc/
 # The final DEF is taken as it stands, so that drawing it never starts the layout flow.
 PICTURE_DUMP := $(PNR_DIR)/picture.txt
