@@ -106,6 +106,13 @@ gate-enables: $(PNR_DIR)/$(GATE_STAGE).odb flow/gate_enables.tcl
 	GATE_STAGE=$(GATE_STAGE) GATE_SPEF=$(GATE_SPEF) $(LAYOUT_RUN) -log $(PNR_DIR)/gate_enables_$(GATE_STAGE).log flow/gate_enables.tcl > /dev/null
 	grep '^gate_enables:' $(PNR_DIR)/gate_enables_$(GATE_STAGE).log
 
+# Setup and hold at the template directory gates' enables, at every corner on the same stage
+.PHONY: directory-gates
+
+directory-gates: $(PNR_DIR)/$(GATE_STAGE).odb tests/gating/directory_gates.tcl
+	GATE_STAGE=$(GATE_STAGE) $(LAYOUT_RUN) -log $(PNR_DIR)/directory_gates_$(GATE_STAGE).log tests/gating/directory_gates.tcl > /dev/null
+	grep '^directory_gates:' $(PNR_DIR)/directory_gates_$(GATE_STAGE).log
+
 ir-estimate: $(PNR_DIR)/2_power_grid.odb flow/ir_estimate.tcl $(FUNC_SDC)
 	$(LAYOUT_RUN) -log $(PNR_DIR)/ir_estimate.log flow/ir_estimate.tcl
 
