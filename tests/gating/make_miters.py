@@ -176,7 +176,7 @@ def bench(unit, unit_ports, base_ports, base_name):
               "      @(negedge clk);",
               "      if (rst_n) compare(cycle);",
               "      randomize_inputs();",
-              "      // assert the reset at a random point of the cycle, then release it after a few edges",
+              "      // assert the reset in a random cycle, 0.3 ns after the falling edge, and release it after a few edges",
               "      if (rst_n && $urandom_range(0, 999) == 0) begin",
               "        resets++;",
               "        #0.3 rst_n = 1'b0;",
