@@ -327,3 +327,208 @@ configuration unit's miter with line coverage: the branch is taken 332
 times in 200,000 cycles with no mismatch against release 1.0, and the
 count is seen to fail on a coverage file where it is zero or missing. The
 miter's commands are random, not legal templates.
+
+Directory gate review
+---------------------
+
+Finding 7 above was then taken up. Each template directory entry's gate now
+opens only for a write to that entry, so its 43 field flops load without a
+hold mux, and each lane's 64 valid bits sit behind one shared gate
+(``u_valid_gate``) that any directory write or the cycle after a row write
+opens, each bit with its own load term. That is two gates more, 290 in all
+(commits ``7827209`` and ``de9ff90``). A reader who had no part in the
+change read the requirements, the specification (Template directory entry,
+Template rules, Floorplan and clocking, Clock gates) and the diff against
+release 1.1 (``e01c232`` to ``de9ff90``, where ``e01c232`` differs from
+``7594ef2`` only in documents), and ran the benches and the flow below. The
+review found no change of function.
+
+In release 1.1 an entry's gate opened for a write to it or for a clear that
+covers it, its fields loaded only on the write through their hold mux, and
+its valid bit took ``write_hit && write_valid``. Now the fields load
+whenever their gate opens, which is exactly the write, and the valid bit
+takes ``write_valid`` on a write, 0 on a covering clear, and holds
+otherwise. Every directory flop therefore takes the value of release 1.1 at
+every edge, and the benches and the equivalence runs agree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - Command
+     - What it runs
+     - Result on the RTL of ``de9ff90``
+   * - ``MITER_BASE=7594ef2 sh tests/gating/run_miters.sh
+       template_directory``, and again with ``MITER_SEED`` 1 to 5
+     - The directory beside its release 1.1 copy, 200,000 cycles of random
+       inputs a run with the write, lookup and record indices on entries 0
+       to 3, the reset asserted in about one cycle in 1,000, every output
+       compared before every edge.
+     - 6 passed, 0 mismatches, 1,185 resets
+   * - ``MITER_BASE=7594ef2 sh tests/gating/run_top_miter.sh``
+     - The testbench's nine runs on the gated top beside the release 1.1
+       top, ``cmd_tready`` and both egress streams compared before every
+       edge of their clocks.
+     - 9 passed, 0 mismatches, 939 directory writes, none of them in the
+       cycle of a row write, a clear or a lookup in its lane
+   * - ``MITER_BASE=7594ef2 sh tests/gating/run_directory_resets.sh``
+     - The beats of four cases replayed four times into the same two tops.
+       A core reset, a mac reset or both (in turn) are asserted at the
+       first directory write or clear of the gated design 40 cycles or more
+       after the last reset, or in one row write or check cycle in eight, at
+       a random point of either phase of ``core_clk``, and held for 5.12 ns
+       to 12.12 ns. Every directory register of both designs is compared
+       before every edge as well.
+     - 4 passed, 556 resets, 0 port and 0 register mismatches
+   * - ``sh tests/gating/run_scan_gates.sh``
+     - The top with a probe in every ``clock_gate``, then ``scan_en`` and
+       ``test_mode`` high for 50 edges with every functional enable low.
+     - 290 gates, each passed 50 of 50 edges
+   * - ``sh tests/gating/test_miter_mutant.sh``
+     - The benches above on five broken designs: the egress read clear, the
+       valid gate's row write and the valid bits' reset taken out, and the
+       entry gates' and the valid gates' test enable tied low.
+     - 5 of 5 caught (119,370, 35,286 and 40,273 mismatches, 128 and 2
+       gates closed)
+   * - ``make valid-unknowns``
+     - The testbench's templates, resets and reset_sweep runs in four
+       states on the RTL and the synthesized netlist, counting unknown
+       valid bits from the end of the power-on reset, and the same run on
+       a netlist whose valid flops lost their reset.
+     - 6 passed, no unknown valid bit in 58,266 samples; the cut netlist
+       fails (777 of 777 samples unknown)
+   * - ``make synth THREADS=4``
+     - Synthesis of the RTL.
+     - 114,642 cells, 18,185.9 um2, 31,105 flops, 290 gates (release 1.1:
+       125,036 cells, 19,048.3 um2, 288 gates)
+   * - ``make equiv``
+     - Equivalence of that netlist with the RTL.
+     - Equivalent (exit 0)
+   * - ``make cts THREADS=4``
+     - The layout to the clock tree, which checks that every clock gate
+       takes its test enable from ``scan_en``.
+     - 290 gates pass; setup +60.6 ps at SS, hold +10.0 ps at FF (release
+       1.1's tree stage: +59.4 ps and +10.0 ps)
+   * - ``make gate-enables GATE_STAGE=7_cts``
+     - Every gate's enable slack at SS against the insertion delay below
+       it, on that tree.
+     - Valid gates +586.3 ps and +633.6 ps with 85.9 ps and 79.5 ps below;
+       entry gates +351.0 ps or more with 82.7 ps to 99.3 ps below
+   * - ``make directory-gates GATE_STAGE=7_cts``
+     - Setup and hold at the directory gates' enables at every corner.
+     - Hold at FF +110.8 ps (valid gates), +134.9 ps (entry gates)
+   * - ``make scan-sim``
+     - Scan shift through every chain of the netlist written from the
+       tree stage.
+     - 42 of 42 chains, 31,101 flops
+   * - ``make xcheck``
+     - The four-state check of control outputs after reset on the RTL, the
+       synthesized netlist and the tree stage's netlist.
+     - All three pass
+
+The cases were worked as follows, each with the release 1.1 result.
+
+* A write to an entry in the cycle of a row write that covers it: 39,050
+  times in the unit miters. The covered flags are taken from the fields
+  before the write, and the clear follows at the next edge.
+* A clear that covers an entry being written: 38,633 times. The write wins.
+* A lookup of the entry in its write cycle: 75,014 times, and a record
+  lookup 74,492 times. Both read the entry as it was before the edge.
+* Through the ports none of these three can arise, because the
+  configuration unit takes no command while a directory write is checked
+  or pending, and the fetch starts a record only while that unit is idle.
+  The top miter and the reset bench saw 939 and 993 directory writes, none
+  in the cycle of a row write, a clear or a lookup in its lane.
+* Resets with the fields in mid-update: 1,185 resets in the unit miters,
+  297 of them in a write, 263 in a clear and 72 in both. In the reset bench
+  187 core resets alone, 185 mac resets alone and 184 pairs, of which 83,
+  62 and 53 met a directory write, 47, 59 and 86 a clear, and 265 in all
+  were asserted while ``core_clk`` was high. A core reset clears the valid
+  bits at once whatever the gates do. The fields have no reset in either
+  release and held equal values in both designs through every reset. A mac
+  reset does not reach the directory.
+* Scan shift opens all 290 gates, and every chain of the tree stage shifts.
+  A capture cycle is a functional cycle from a loaded state, and the
+  argument above holds from any state, not only from reachable ones.
+* Unknown valid bits: after power-up the fields are unknown, so the first
+  row write computes unknown covered flags. In release 1.1 that gave the
+  entry gates an unknown enable. Now only the valid bits' load terms see
+  them, and in four states no valid bit became unknown in 282, 540 and 474
+  clears of that kind.
+
+None of the findings below is a change of function.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The tree stage of this RTL holds 11,103 hold buffers against 7,408
+       on release 1.1's tree stage. Traced to the pins that each chain
+       drives in the netlists written from the two ``7_cts.odb``
+       databases, chains that drive only scan inputs rose from 3,232 to
+       6,789 (directory SI pins 594 to 2,225, lane queue SI pins 476 to
+       1,942), and chains that drive only D pins fell from 2,980 to 2,894.
+       The lane queue's RTL did not change, so the rise follows the new
+       placement and the chain order, not the directory's logic. The
+       layout still has 6,549 instances fewer (150,303 against 156,852).
+     - medium
+     - None in the RTL. The scan links are a matter for the chain order,
+       which release 1.2 builds again after the tree so that neighbours
+       share a leaf or a gate.
+     - Hold buffers by class at the tree stage against the release 1.1
+       tree-stage baseline
+   * - 2
+     - With ``scan_en`` left free, the new RTL is not equivalent to release
+       1.1's synthesized netlist: with ``scan_en`` high every gate opens,
+       and the fields now load the write data at every edge where release
+       1.1's held through their mux. In the layout ``scan_en`` high is
+       shift, where the scan flops take SI, so neither mode changes.
+     - low
+     - None needed. A comparison against release 1.1 holds ``scan_en`` at
+       0, as the placed netlist's equivalence job does.
+     - ``make scan-sim`` for shift, and the comparison with ``scan_en`` at
+       0 below
+   * - 3
+     - The unit miters assert their reset at one point of the cycle, 0.3 ns
+       after the falling edge, where their comment (and the Clock gating
+       review above) said a random point, so no reset meets the high phase
+       of the clock there.
+     - low
+     - The comment says where the reset is asserted (``fdb4cf2``). The
+       directory reset bench asserts resets in both phases.
+     - ``tests/gating/run_directory_resets.sh``: 265 resets in the high
+       phase
+   * - 4
+     - In the four-state simulator the random run from reset fails the
+       egress read assertion ``hold_while_stalled`` 15 times with the
+       bench passing, and the templates, resets and random runs from a
+       random start state fail at core cycle 19 (lane 0, message 0, beat
+       0). Release 1.1 gives the same on the random run both ways. In
+       Verilator the same runs pass with the assertions on (top miter).
+     - low
+     - Open, and not from this change. The valid bit probe uses runs that
+       pass from reset.
+     - ``make bench-sim BENCH_TESTS=random``
+   * - 5
+     - The README, the integration notes and finding 7 above still give
+       288 gates and the field hold muxes of release 1.1.
+     - low
+     - Bring them up to date with the release 1.2 record.
+     - The release 1.2 record and README
+
+``make gating-review`` runs the benches of the first five rows (without the
+extra seeds) with the release 1.0 miters, and passed in 2 minutes 16
+seconds. The layout figures are from this RTL's synthesis and tree stage,
+built from an empty build folder with ``make synth`` and ``make cts``, on
+placement estimates. Release 1.1's are from its own ``7_cts.odb`` with the
+same scripts. The review did not route the layout, and did not run
+sign-off, the power estimate, coverage, the sign-off bench's mutants, or
+the equivalence and scan shift of a final netlist, which the release 1.2
+runs cover. The unit miters draw indices on four entries only, and rely on
+the 64 entries being copies of one generate block.
