@@ -82,3 +82,7 @@ XCHECK_GATE_SIM = $(XCHECK_SIM) -nospecify
 # Timing by clock on the final layout, one mode and corner a session, with the timer settings of the hook
 TIMING_HOOK ?= $(abspath tools/timing_hook.tcl)
 TIMING_RUN = TIMING_HOOK=$(TIMING_HOOK) $(LAYOUT) -exit -no_splash -threads $(THREADS)
+
+# Equivalence of one RTL unit with its copy at another commit, both ways, with scan_en held at 0
+EQUIV_UNIT_RUN = sh tools/equiv_unit.sh $(EQUIV_UNIT) $(EQUIV_UNIT_BASE) $(EQUIV_UNIT_RTL) \
+	$(realpath $(BUILD))/$(EQUIV_UNIT_AREA) $(THREADS) $(EQUIV_WALL_S) $(realpath $(EQUIV_LIBS))
