@@ -64,6 +64,17 @@ equiv: $(NETLIST)
 	$(EQUIV_REF)
 	$(EQUIV_RUN)
 
+# Equivalence of the template directory with its release 1.1 copy, both ways, in functional mode
+EQUIV_UNIT ?= template_directory
+EQUIV_UNIT_BASE ?= 7594ef2
+EQUIV_UNIT_RTL ?= rtl
+EQUIV_UNIT_AREA ?= equiv_unit
+
+.PHONY: directory-equiv
+
+directory-equiv: $(KIT_DIR)/manifest.json
+	$(EQUIV_UNIT_RUN)
+
 # ---------------------------------------------------------------------------
 # Layout stages, scripts in flow/. Each stage reads the database that the one before it saved in
 # build/pnr and saves its own; the floorplan, power grid and placement also write a DEF.
