@@ -349,7 +349,8 @@ its valid bit took ``write_hit && write_valid``. Now the fields load
 whenever their gate opens, which is exactly the write, and the valid bit
 takes ``write_valid`` on a write, 0 on a covering clear, and holds
 otherwise. Every directory flop therefore takes the value of release 1.1 at
-every edge, and the benches and the equivalence runs agree.
+every edge. The directory is the only RTL file that changed, and it proves
+equal to release 1.1's in both directions.
 
 .. list-table::
    :header-rows: 1
@@ -404,6 +405,12 @@ every edge, and the benches and the equivalence runs agree.
    * - ``make equiv``
      - Equivalence of that netlist with the RTL.
      - Equivalent (exit 0)
+   * - ``make directory-equiv``
+     - Equivalence of the template directory with its release 1.1 copy
+       both ways, each side's RTL against the other side's netlist, with
+       ``scan_en`` held at 0.
+     - Equivalent both ways; both fail with the valid gate's row write
+       taken out (``tests/gating/test_directory_equiv.sh``)
    * - ``make cts THREADS=4``
      - The layout to the clock tree, which checks that every clock gate
        takes its test enable from ``scan_en``.
@@ -484,16 +491,19 @@ None of the findings below is a change of function.
      - Hold buffers by class at the tree stage against the release 1.1
        tree-stage baseline
    * - 2
-     - With ``scan_en`` left free, the new RTL is not equivalent to release
-       1.1's synthesized netlist: with ``scan_en`` high every gate opens,
-       and the fields now load the write data at every edge where release
-       1.1's held through their mux. In the layout ``scan_en`` high is
-       shift, where the scan flops take SI, so neither mode changes.
+     - With ``scan_en`` left free, the directory is not equivalent to
+       release 1.1's (the same job without the constant: 2,816 points
+       differ). With ``scan_en`` high every gate
+       opens, so the fields now load the write data at every edge where
+       release 1.1's held through their mux, and the valid bits hold where
+       release 1.1's took ``write_hit && write_valid``. In the layout
+       ``scan_en`` high is shift, where the scan flops take SI, so neither
+       mode changes.
      - low
      - None needed. A comparison against release 1.1 holds ``scan_en`` at
-       0, as the placed netlist's equivalence job does.
-     - ``make scan-sim`` for shift, and the comparison with ``scan_en`` at
-       0 below
+       0, as ``make directory-equiv`` and the placed netlist's job do.
+     - ``make scan-sim`` for shift, ``make directory-equiv`` for the
+       functional mode
    * - 3
      - The unit miters assert their reset at one point of the cycle, 0.3 ns
        after the falling edge, where their comment (and the Clock gating
@@ -531,4 +541,9 @@ same scripts. The review did not route the layout, and did not run
 sign-off, the power estimate, coverage, the sign-off bench's mutants, or
 the equivalence and scan shift of a final netlist, which the release 1.2
 runs cover. The unit miters draw indices on four entries only, and rely on
-the 64 entries being copies of one generate block.
+the 64 entries being copies of one generate block. An equivalence of the
+whole new RTL with release 1.1's synthesized netlist (``scan_en`` at 0, both
+resets named) found no relation between the registers in 40 minutes and
+gave no answer, so the proof stands on the directory alone. The hold buffer
+classes of finding 1 were traced by hand from the two netlists and are not
+a committed check.
