@@ -65,6 +65,17 @@ equiv: $(NETLIST)
 	$(EQUIV_REF)
 	$(EQUIV_RUN)
 
+# Equivalence of the template directory with its release 1.1 copy, both ways, in functional mode
+EQUIV_UNIT ?= template_directory
+EQUIV_UNIT_BASE ?= 7594ef2
+EQUIV_UNIT_RTL ?= rtl
+EQUIV_UNIT_AREA ?= equiv_unit
+
+.PHONY: directory-equiv
+
+directory-equiv: $(KIT_DIR)/manifest.json
+	$(EQUIV_UNIT_RUN)
+
 # ---------------------------------------------------------------------------
 # Layout stages, scripts in flow/. Each stage reads the database that the one before it saved in
 # build/pnr and saves its own; the floorplan, power grid and placement also write a DEF.
@@ -114,6 +125,13 @@ power-estimate: $(PNR_DIR)/$(POWER_STAGE).odb scripts/power_estimate.tcl
 gate-enables: $(PNR_DIR)/$(GATE_STAGE).odb flow/gate_enables.tcl
 	GATE_STAGE=$(GATE_STAGE) GATE_SPEF=$(GATE_SPEF) $(LAYOUT_RUN) -log $(PNR_DIR)/gate_enables_$(GATE_STAGE).log flow/gate_enables.tcl > /dev/null
 	grep '^gate_enables:' $(PNR_DIR)/gate_enables_$(GATE_STAGE).log
+
+# Setup and hold at the template directory gates' enables, at every corner on the same stage
+.PHONY: directory-gates
+
+directory-gates: $(PNR_DIR)/$(GATE_STAGE).odb tests/gating/directory_gates.tcl
+	GATE_STAGE=$(GATE_STAGE) $(LAYOUT_RUN) -log $(PNR_DIR)/directory_gates_$(GATE_STAGE).log tests/gating/directory_gates.tcl > /dev/null
+	grep '^directory_gates:' $(PNR_DIR)/directory_gates_$(GATE_STAGE).log
 
 ir-estimate: $(PNR_DIR)/2_power_grid.odb flow/ir_estimate.tcl $(FUNC_SDC)
 	$(LAYOUT_RUN) -log $(PNR_DIR)/ir_estimate.log flow/ir_estimate.tcl
@@ -342,8 +360,9 @@ handoff-test: $(HANDOFF_WORK)/check.SS.func.log
 	LAYOUT=$(LAYOUT) TIMING_HOOK=$(TIMING_HOOK) THREADS=$(THREADS) $(PYTHON) tests/test_handoff_check.py
 
 # The clock-gated units and top against release 1.0 in Verilator, the template directory and top against
-# release 1.1, every gate under scan_en, and the same benches on broken gate enables and a closed test enable
-# (tests/gating, design review)
+# release 1.1, resets asserted in directory writes and clears against release 1.1, every gate under scan_en,
+# and the same benches on broken gate enables, a lost valid reset and a closed test enable (tests/gating,
+# design review)
 .PHONY: gating-review
 
 gating-review:
@@ -351,9 +370,18 @@ gating-review:
 	sh tests/gating/run_top_miter.sh
 	MITER_BASE=7594ef2 sh tests/gating/run_miters.sh template_directory
 	MITER_BASE=7594ef2 sh tests/gating/run_top_miter.sh
+	MITER_BASE=7594ef2 sh tests/gating/run_directory_resets.sh
 	sh tests/gating/run_scan_gates.sh
 	sh tests/gating/test_miter_mutant.sh
 	sh tests/gating/run_wrap_coverage.sh
+
+# Unknown directory valid bits in four-state testbench runs of the RTL and the synthesized netlist, and the same
+# run on a netlist whose valid flops lost their reset
+.PHONY: valid-unknowns
+
+valid-unknowns: $(NETLIST)
+	SIM=$(SIM) VALID_NETLIST=$(NETLIST) KIT_VERILOG=$(KIT_VERILOG) sh tests/gating/run_valid_unknowns.sh
+	SIM=$(SIM) VALID_NETLIST=$(NETLIST) KIT_VERILOG=$(KIT_VERILOG) sh tests/gating/test_valid_unknowns.sh
 
 # Floorplan picture of the final layout in doc/
 # The final DEF is taken as it stands, so that drawing it never starts the layout flow.
