@@ -293,9 +293,12 @@ the covered-entry clear) is in its gate's enable.
        the entry, so its 43 field flops keep their hold mux (2,752 a lane),
        as in release 1.0.
      - low
-     - Open. A gate for the fields alone, opened by the write, would take
-       the muxes out for 64 more gates a lane. Release 1.1 keeps the muxes.
-     - Cell count of the next synthesis
+     - Release 1.1 kept the muxes. Release 1.2 gates each entry's fields on
+       a write to that entry alone, without the muxes, and puts each lane's
+       64 valid bits behind one shared gate: two gates more in all
+       (Directory gate review).
+     - ``make synth``: 114,642 cells against 125,036, 290 gates; the
+       directory gate review's runs
    * - 8
      - The specification said that a gate sits at each enabled pipeline
        stage, which no longer describes per-entry and per-instance gates,
