@@ -51,4 +51,6 @@ Run    Stage reached   Setup (SS)   TNS     Hold      Global route  Markers  Are
 16 ECO GDS             +86.5 ps     0       +10.4 ps  119           0        52.2%    Clock-gated layout, setup margin
 17 ECO GDS             +79.8 ps     0       +10.4 ps  140           0        52.1%    Clock-gated layout, macro clock copies, Eighth sign-off
 17 ECO GDS             +79.8 ps     0       +10.4 ps  140           0        52.1%    Release 1.1
+18 ECO GDS             +99.7 ps     0       +6.4 ps   106           0        50.1%    Hold and area recovery, without the scan order
+19 ECO GDS             +112.3 ps    0       +11.0 ps  90            0        49.5%    Hold and area recovery, Ninth sign-off
 ====== ==============  ===========  ======  ========  ============  =======  =======  =================================
