@@ -16,7 +16,11 @@ empty folders; the sixth and the release run gave SIGNOFF PASS. Runs 12 to
 record Layout of the clock-gated design), run 16's layout is the one
 that the seventh sign-off rebuilt, and run 17's the one of the eighth
 sign-off and of the release 1.1 run, which rebuilt it from an empty folder
-with the same final DEF and gave SIGNOFF PASS with the release bars.
+with the same final DEF and gave SIGNOFF PASS with the release bars. Runs 18
+and 19 take release 1.2's hold and area recovery onto the same outline (run
+record Hold and area recovery). Run 19's layout is the one of the ninth
+sign-off, and its area is sign-off's utilization; run 18's is the hold
+census's cell area with the macros and the taps of the tree stage.
 
 ====== ==============  ===========  ======  ========  ============  =======  =======  =================================
 Run    Stage reached   Setup (SS)   TNS     Hold      Global route  Markers  Area     Record
