@@ -87,24 +87,22 @@ same flow without the scan order (``d098f22``, the gated netlist with the
 changes up to ``b1f7db6``) is beside it. Figures are from ``make hold-census`` on the
 layout tool's extraction and from the stage logs.
 
-=========================================  ============  ============  ============
-Figure                                     Release 1.1   Without the   Whole flow
-                                                         scan order
-=========================================  ============  ============  ============
-Hold buffers                               12,469        10,598        3,988
-  inserted at the tree, routing, ECO       7,408, 3,174, 6,482, 4,265,  1,907,
-                                           1,887         1             2,090, 0
-  on scan inputs alone                     7,091         8,313         468
-  on macro inputs                          3,479         1,312         1,549
-Final cells                                152,037       139,353       132,709
-Cell area (um2)                            23,938.3      22,651.2      22,259.5
-Worst slew of any pin at SS (ns)           0.352         0.220         0.213
-Scan enable tree, worst slew (ns)          0.209         0.202         0.213
-Setup at SS, layout tool (ps)              +79.8         +99.7         +112.3
-Hold, worst corner, layout tool (ps)       +10.4         +6.4          +11.0
-Global route congestion (tracks)           140           106           90
-Router markers                             0             0             0
-=========================================  ============  ============  ============
+=========================================  ====================  ======================  ================
+Figure                                     Release 1.1           Without the scan order  Whole flow
+=========================================  ====================  ======================  ================
+Hold buffers                               12,469                10,598                  3,988
+  inserted: tree, routing, ECO             7,408, 3,174, 1,887   6,482, 4,265, 1         1,907, 2,090, 0
+  on scan inputs alone                     7,091                 8,313                   468
+  on macro inputs                          3,479                 1,312                   1,549
+Final cells                                152,037               139,353                 132,709
+Cell area (um2)                            23,938.3              22,651.2                22,259.5
+Worst slew of any pin at SS (ns)           0.352                 0.220                   0.213
+Scan enable tree, worst slew (ns)          0.209                 0.202                   0.213
+Setup at SS, layout tool (ps)              +79.8                 +99.7                   +112.3
+Hold, worst corner, layout tool (ps)       +10.4                 +6.4                    +11.0
+Global route congestion (tracks)           140                   106                     90
+Router markers                             0                     0                       0
+=========================================  ====================  ======================  ================
 
 Release 1.1's column is the baseline's final table, on sign-off's SS
 parasitics. Its ECO padded ends that met the 2 ps hold margin narrowly
