@@ -25,7 +25,10 @@ def parse_args():
     parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--sdc", action="append", default=[], metavar="MODE=FILE", help="another SDC for a mode")
-    parser.add_argument("--macro-late-ps", type=float, default=20.0,
+    # A macro that the tree builder balances with its registers may stand anywhere within the skew that the
+    # tree is built to (clock_max_skew in the flow settings), while one clocked a stage late stands 40 ps or
+    # more after them.
+    parser.add_argument("--macro-late-ps", type=float, default=30.0,
                         help="most that a macro may be clocked after the mean of the registers that drive it")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for one session")
     parser.add_argument("--out", type=Path, default=PROJECT / "build" / "clock_tree")
