@@ -3,9 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is about 130,000 cells, as measured at the first synthesis (specification, Size);
-# this is a ceiling at twice that.
-cells = 260000
+# The requirements give about 48,000 instances; this is a ceiling at twice that.
+cells = 96000
 
 [limits]
 ir_drop_pct = 2
