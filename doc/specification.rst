@@ -596,16 +596,16 @@ command inputs              ignored while ``cmd_tready``    ignored while ``cmd_
 Size
 ----
 
-The block holds 22 macros (11 a lane) and, at the first synthesis of the
-complete RTL, 138,471 cells with 31,497 flops, of which 30,711 are on
-``core_clk``. The later RTL counts about 115,000 to 127,000 cells and
-31,000 flops, and the runs table gives the count of every synthesis. The
-planned size is therefore about 130,000 cells with 31,000 flops, not the
-48,000 cells and 14,000 flops first estimated. Most flops hold data: per lane the template
-directory (2,816), the group path (2,530), the lane queue (2,404), the
-assembly stage (1,626) and the two crossbars (2,690). The cell area is about
-19,300 um2, and each flop grows by 0.073 um2 when it is swapped for its scan
-twin.
+The block holds 22 macros (11 a lane). The requirements estimate about
+48,000 instances beside them, and synthesis measures far more, about 130,000
+cells with 31,000 flops. The first synthesis of the complete RTL gave
+138,471 cells with 31,497 flops, of which 30,711 are on ``core_clk``. Later
+netlists count 114,642 (ninth sign-off) to about 127,000 cells, and each
+sign-off record gives the count of its netlist. Most flops hold data:
+per lane the template directory (2,816), the group path (2,530), the lane
+queue (2,404), the assembly stage (1,626) and the two crossbars (2,690). The
+cell area is about 19,300 um2, and each flop grows by 0.073 um2 when it is
+swapped for its scan twin.
 
 Floorplan and clocking
 ----------------------
