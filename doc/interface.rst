@@ -90,11 +90,13 @@ The configuration spaces are written by configuration packets only and
 cannot be read back. Their effect is seen in the messages. The field
 layouts are in the specification (section Configuration packets).
 
-========================  =========  ===========  =========================================
-Space                     Entries    Reset value  Written by
-========================  =========  ===========  =========================================
-descriptor store          128 rows   undefined    command 1, invalidates naming templates
-template directory        64         invalid      command 2, checked against the template
-                                                  rules, invalid if refused
-session table             128        undefined    command 3 (seed), and every message
-========================  =========  ===========  =========================================
+========================  =========  ======================  =========================================
+Space                     Entries    Reset value             Written by
+========================  =========  ======================  =========================================
+descriptor store          128 rows   undefined at power-up,  command 1, invalidates naming templates
+                                     kept through a reset
+template directory        64         invalid                 command 2, checked against the template
+                                                             rules, invalid if refused
+session table             128        undefined at power-up,  command 3 (seed), and every message
+                                     kept through a reset
+========================  =========  ======================  =========================================
