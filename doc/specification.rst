@@ -531,8 +531,9 @@ Reset of mac_clk alone
    the lane.
 
 Every message published but not sent is lost, and so is the message in
-progress. Records that the lanes took during the reset are encoded once the
-lane opens. With an idle lane it opens about 14 core cycles after the port
+progress. A message published up to the edge at which the core side clears
+(step 3) is lost too. Records that the lanes took during the reset are
+encoded once the lane opens. With an idle lane it opens about 14 core cycles after the port
 is released.
 
 Both resets
