@@ -439,9 +439,9 @@ synchronized resets are held released.
 
 You must follow these rules:
 
-* At power-up, assert both resets with both clocks running, each for at
-  least 4 cycles of the slower clock (5.12 ns with ``mac_clk`` at 1.280 ns).
-  They can be released in either order.
+* At power-up, assert both resets so that they overlap, with both clocks
+  running, each for at least 4 cycles of the slower clock (5.12 ns with
+  ``mac_clk`` at 1.280 ns). They can be released in either order.
 * Afterwards, either reset can be asserted alone at any time, for at least
   the same length. Both clocks must keep running through a reset of either
   domain.

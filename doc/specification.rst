@@ -448,10 +448,10 @@ its clock after the port rises. While ``test_mode`` is 1 both synchronized
 resets are held released. A reset clears every control register of its
 domain. Data registers and memories have no reset.
 
-At power-up you must assert both resets, each for at least the minimum
-length below, with both clocks running. They can be released in either
-order. Afterwards each can be asserted alone at any time, and both clocks
-must keep running through a reset of either domain.
+At power-up you must assert both resets so that they overlap, each for at
+least the minimum length below, with both clocks running. They can be
+released in either order. Afterwards each can be asserted alone at any time,
+and both clocks must keep running through a reset of either domain.
 
 Reset handshake
 ~~~~~~~~~~~~~~~
