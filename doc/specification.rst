@@ -452,6 +452,7 @@ At power-up you must assert both resets so that they overlap, each for at
 least the minimum length below, with both clocks running. They can be
 released in either order. Afterwards each can be asserted alone at any time,
 and both clocks must keep running through a reset of either domain.
+``mac_clk`` may stop outside a reset, and nothing is lost.
 
 Reset handshake
 ~~~~~~~~~~~~~~~
