@@ -107,8 +107,9 @@ Bits     Field       Meaning
 
 A copy descriptor moves ``len`` bytes from ``src`` to ``dst``. A sequence
 number or timestamp descriptor writes the 8-byte value at ``dst`` and has
-``len`` = 8; its ``src`` is ignored. Message bytes that no descriptor
-writes are zero. Row ``r`` holds descriptor slot ``k`` in bits
+``len`` = 8; its ``src`` is ignored. Message bytes that no descriptor writes
+are zero. Where fields overlap, the higher slot wins within a row and the
+later row over an earlier one. Row ``r`` holds descriptor slot ``k`` in bits
 ``32k+31:32k`` of its 128-bit row word.
 
 Template directory entry
