@@ -142,8 +142,9 @@ template within the latency and throughput bounds.
    ``G <= 8``.
 #. Every root row has at least one used slot. Its used slots all write one
    destination beat, and its copy slots draw on at most two source beats,
-   each below ``B``. Each field lies within one source beat and one
-   destination beat (``src[4:0] + len <= 32`` and ``dst[4:0] + len <= 32``).
+   each below ``B``. Each copy field lies within one source beat
+   (``src[4:0] + len <= 32``), and each field within one destination beat
+   (``dst[4:0] + len <= 32``).
 #. Root rows are in destination-beat order. The first writes beat 0, each
    next row writes the same beat or the next one, and the last writes beat
    ``ceil((8+R)/32) - 1``, so every beat of the message is written by at
