@@ -95,7 +95,9 @@ Bits     Field       Meaning
 7:0      ``src``     source byte: in a root row, the byte offset within the record
                      (beat ``src[7:5]``, byte ``src[4:0]``); in a group row, the byte
                      within the group beat (bits 7:5 must be 0)
-13:8     ``len``     field length in bytes, 0 to 32; 0 marks an unused slot
+13:8     ``len``     field length in bytes, 0 to 32. 0 marks an unused slot, whose
+                     ``src``, ``dst`` and ``kind`` are ignored (the ``block`` field of
+                     a group row's slot 0 still counts)
 21:14    ``dst``     destination byte: in a root row, the offset within the message
                      (beat ``dst[7:5]``, byte ``dst[4:0]``); in a group row, the byte
                      within the entry's block (bits 7:5 must be 0)
