@@ -182,10 +182,11 @@ Bytes      Field
 7:6        schema version ``V``
 =========  ====================================================
 
-The root block follows in bytes 8 to ``8+R-1``. An ungrouped message is
-``8+R`` bytes long. The sequence number is the session's next sequence
-number, which is then incremented. The timestamp is the value of
-``ts_value`` at the clock edge that accepts the record's first beat.
+The root block follows in bytes 8 to ``8+R-1``. Descriptor bytes at or past
+byte ``8+R`` are dropped. An ungrouped message is ``8+R`` bytes long. The
+sequence number is the session's next sequence number, which is then
+incremented. The timestamp is the value of ``ts_value`` at the clock edge
+that accepts the record's first beat.
 
 Nested repeating groups
 ~~~~~~~~~~~~~~~~~~~~~~~
