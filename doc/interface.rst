@@ -22,6 +22,7 @@ block never takes a beat that it then loses. ``cmd_tready`` is low:
   shared.
 
 ``cmd_tvalid`` may rise and fall freely between records and inside them.
+It may also fall before its beat is taken, and that beat is then not taken.
 The block frames records by ``cmd_tlast`` alone. ``cmd_tkeep`` has no
 effect.
 
