@@ -253,10 +253,11 @@ Bytes      Field
 
 Configuration takes effect in stream order within its lane. Every record
 ahead of the packet is encoded with the old contents, and every record
-behind it with the new, including a seed written between two messages of
-one session. After reset every directory entry is invalid. The descriptor
-store and the session table are memories without reset, so their contents
-are undefined until written.
+behind it with the new, including a seed written between two messages of one
+session. A record behind a packet in its lane waits until the packet has
+taken effect, which counts as contention. After reset every directory entry
+is invalid. The descriptor store and the session table are memories without
+reset, so their contents are undefined until written.
 
 Memory map
 ~~~~~~~~~~
