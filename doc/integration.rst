@@ -475,12 +475,13 @@ command inputs,        ignored while ``cmd_tready`` is     ignored while ``cmd_t
 
 After a ``core_clk`` reset alone, the lanes open about 8 core cycles after
 the port is released if the egress is idle. Otherwise they wait until the
-message that the egress had started has left, however long ``eg_tready``
-holds it. After a ``mac_clk`` reset alone, or both resets, an idle lane opens
-about 14 core cycles after the later release. A ``core_clk`` reset loses
-the records in the lanes and every message published but not yet started.
-A ``mac_clk`` reset cuts off the message on the port and loses every
-message published but not sent, and the message being written.
+started message's last beat has been read from the buffer (up to two beats
+can still wait on the port). After a ``mac_clk`` reset alone, or both
+resets, an idle lane opens about 14 core cycles after the later release. A
+``core_clk`` reset loses the records in the lanes and every message
+published but not yet started. A ``mac_clk`` reset cuts off the message on
+the port and loses every message published but not sent, and the message
+being written.
 
 Scan
 ----

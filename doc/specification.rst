@@ -515,9 +515,9 @@ Reset of core_clk alone
    ``mac_ack``.
 
 Messages published but not started are lost, as are the records in the
-lanes. With an idle egress the lane opens about 8 core cycles after the
-port is released. Otherwise it waits for the started message to leave,
-however long ``eg_tready`` holds it.
+lanes. With an idle egress the lane opens about 8 core cycles after the port
+is released. Otherwise it waits until the started message's last beat has
+been read from the buffer (up to two beats can still wait on the port).
 
 Reset of mac_clk alone
 ~~~~~~~~~~~~~~~~~~~~~~
