@@ -74,9 +74,10 @@ consumes no sequence number.
 A message record has two parts. Its first ``B`` beats (``B`` from the
 template, 1 to 8) are the root part, the bytes that the root fields are
 copied from. In an ungrouped template, beats after the ``B``-th up to
-``tlast`` are discarded. In a grouped template they are group beats, one
-per group instance or entry. If ``tlast`` arrives before ``B`` beats, the
-missing beats read as zero.
+``tlast`` are discarded. In a grouped template they are group beats, one per
+group instance or entry. If ``tlast`` arrives before ``B`` beats, the
+missing beats read as zero. Such a record is encoded, but it is outside the
+latency bound, which needs all ``B`` root beats (see Data flow and latency).
 
 Templates
 ---------
@@ -349,6 +350,13 @@ one beat, one row                                    ``A + 8``
 ``B = Nr = 8``, row ``i`` on beat ``min(i + 4, 7)``  ``A + 9``
 ``B = Nr = 8``, every row on beat 7                  refused (rule 6)
 ===================================================  ========================
+
+These bounds hold for records that carry all ``B`` root beats. A record
+that ends after ``k < B`` beats is outside them, because its rows are still
+read one a cycle from the header lookup. It is encoded with the missing
+beats as zero, and the formula holds with ``k`` in place of ``B`` and
+``min(s_i, k - 1)`` in place of ``s_i``. A one-beat record under an
+eight-row template, for example, is written at ``A + 15``.
 
 A group beat accepted at edge ``g`` is decoded while it is still in I1, if
 the lane has issued the record's root rows and every earlier beat. Its row
