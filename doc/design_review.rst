@@ -87,8 +87,8 @@ First review
      - ``cells = 96000`` lets the size check pass up to 144,000 cells.
      - medium
      - No change to the limit, which is a ceiling. The cell count is
-       recorded at every synthesis and the planned size is corrected from
-       the first one.
+       recorded at every sign-off, and the specification (Size) gives the
+       measured count beside the requirements' estimate.
      - Synthesis cell-count report (runs table)
    * - 10
      - The plan's structures need about 14,000 flops, not 10,000.
