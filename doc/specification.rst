@@ -75,9 +75,10 @@ A message record has two parts. Its first ``B`` beats (``B`` from the
 template, 1 to 8) are the root part, the bytes that the root fields are
 copied from. In an ungrouped template, beats after the ``B``-th up to
 ``tlast`` are discarded. In a grouped template they are group beats, one per
-group instance or entry. If ``tlast`` arrives before ``B`` beats, the
-missing beats read as zero. Such a record is encoded, but it is outside the
-latency bound, which needs all ``B`` root beats (see Data flow and latency).
+group instance or entry. A record must carry all ``B`` root beats. One
+whose ``tlast`` arrives earlier is illegal input, which the latency bound
+does not cover. The lane still encodes it, with the missing beats read as
+zero (see Data flow and latency).
 
 Templates
 ---------
@@ -352,9 +353,10 @@ one beat, one row                                    ``A + 8``
 ===================================================  ========================
 
 These bounds hold for records that carry all ``B`` root beats. A record
-that ends after ``k < B`` beats is outside them, because its rows are still
-read one a cycle from the header lookup. It is encoded with the missing
-beats as zero, and the formula holds with ``k`` in place of ``B`` and
+that ends after ``k < B`` beats is illegal input and outside them, because
+its rows are still read one a cycle from the header lookup. It is encoded
+with the missing beats as zero, and the formula holds with ``k`` in place
+of ``B`` and
 ``min(s_i, k - 1)`` in place of ``s_i``. A one-beat record under an
 eight-row template, for example, is written at ``A + 15``.
 
