@@ -195,11 +195,12 @@ equiv-placed: $(PLACED_NETLIST) $(NETLIST)
 
 # ---------------------------------------------------------------------------
 # Testbench in the simulator, each run once from reset and once from a random start state of the design.
-# BENCH_TESTS picks the runs and SIM_SEED the start. The sign-off bench runs in Verilator
-# (scripts/run_bench.sh), and both read the same cases in tests/cases.
+# BENCH_TESTS picks the runs, BENCH_PLUSARGS adds plusargs to each (+ungrouped_bound=9, say) and SIM_SEED sets
+# the start. The sign-off bench runs in Verilator (scripts/run_bench.sh), and both read the same cases in tests/cases.
 # ---------------------------------------------------------------------------
 
-BENCH_TESTS ?= workload latency templates groups sessions backpressure resets reset_sweep random
+BENCH_TESTS ?= workload latency templates groups sessions backpressure resets reset_sweep random short_records
+BENCH_PLUSARGS ?=
 BENCH_PASSED = tail -n 1 $(SIM_BUILD)/$$test.$$start.log | grep -qx 'BENCH PASS'
 
 .PHONY: bench-sim
@@ -208,9 +209,9 @@ bench-sim:
 	mkdir -p $(SIM_BUILD)
 	printf '%s\n' $(RTL_FILES) $(wildcard models/*.sv) tb/$(TOP)_tb.sv > $(SIM_LIST)
 	@failed=""; for test in $(BENCH_TESTS); do \
-	  start=reset; $(call SIM_RUN,$$test) > $(SIM_BUILD)/$$test.$$start.log 2>&1 && $(BENCH_PASSED) \
+	  start=reset; $(call SIM_RUN,$$test) $(BENCH_PLUSARGS) > $(SIM_BUILD)/$$test.$$start.log 2>&1 && $(BENCH_PASSED) \
 	    && echo "$$test from reset: BENCH PASS" || { echo "$$test from reset: failed"; failed="$$failed $$test"; }; \
-	  start=random; $(call SIM_RANDOM_START,$$test) > $(SIM_BUILD)/$$test.$$start.log 2>&1 && $(BENCH_PASSED) \
+	  start=random; $(call SIM_RANDOM_START,$$test) $(BENCH_PLUSARGS) > $(SIM_BUILD)/$$test.$$start.log 2>&1 && $(BENCH_PASSED) \
 	    && echo "$$test from a random start: BENCH PASS" \
 	    || { echo "$$test from a random start: failed"; failed="$$failed $$test/random"; }; \
 	done; \

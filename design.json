@@ -72,7 +72,8 @@
       "+test=backpressure",
       "+test=resets",
       "+test=reset_sweep",
-      "+test=random"
+      "+test=random",
+      "+test=short_records"
     ],
     "timescale": "1ns/1ps"
   },

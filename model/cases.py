@@ -23,6 +23,9 @@ BEAT_FIRST = 0x02
 BEAT_UNGROUPED_LATENCY = 0x04
 BEAT_GROUP_LATENCY = 0x08
 
+# A measured last beat carries its expected latency, exact unless this bit makes it a bound
+LATENCY_AT_MOST = 0x100
+
 READY_LOW = 0
 READY_HIGH = 1
 READY_RANDOM = 2

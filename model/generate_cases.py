@@ -7,8 +7,8 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from cases import (GROUP_HEADER_CYCLES, BEAT_GROUP_LATENCY, BEAT_UNGROUPED_LATENCY, LANES, OP_WINDOW, READY_HIGH,
-                   READY_LOW, READY_MOSTLY, READY_RANDOM, READY_UNTIL, Scenario, Template, latest_source,
+from cases import (GROUP_HEADER_CYCLES, BEAT_GROUP_LATENCY, BEAT_UNGROUPED_LATENCY, LANES, LATENCY_AT_MOST, OP_WINDOW,
+                   READY_HIGH, READY_LOW, READY_MOSTLY, READY_RANDOM, READY_UNTIL, Scenario, Template, latest_source,
                    random_template, worst_root, write_latency)
 from order_encoder import Descriptor, Entry, copy, sequence, timestamp
 
@@ -579,6 +579,39 @@ def latency_case():
     return s
 
 
+# Records shorter than B
+
+SHORT_ROOT_BEATS = 8
+LATENCY_BOUND = 9
+
+
+def short_records_case():
+    s = Scenario("short_records", 111, "records of 1 to 8 beats on a template of B = Nr = 8, R = 248")
+    for lane in range(LANES):
+        s.seed(lane, range(2))
+
+    # row i writes destination beat i from record beat i alone
+    rows = [[sequence(8), timestamp(16), copy(4, 8, 24)]]
+    rows += [[copy(32 * i, 16, 32 * i), copy(32 * i + 16, 16, 32 * i + 16)] for i in range(1, SHORT_ROOT_BEATS)]
+    template = Template(0, SHORT_ROOT_BEATS, 248, rows, version=0x5858)
+    for lane in range(LANES):
+        s.load(lane, 1, template)
+    s.drain(settle=40)
+
+    # a record of B beats holds the bound, a shorter one of k beats takes Nr + 8 - k
+    nr = template.entry.root_rows
+    for lane in range(LANES):
+        s.note(f"records of 1 to 8 beats, lane {lane}")
+        for beats in range(1, SHORT_ROOT_BEATS + 1):
+            if beats == template.entry.root_beats:
+                latency = LATENCY_AT_MOST | LATENCY_BOUND
+            else:
+                latency = nr + 8 - beats
+            s.message(1, lane, beats % 2, beats, measure=BEAT_UNGROUPED_LATENCY, latency=latency)
+            s.drain(settle=20)
+    return s
+
+
 # Resets
 
 def reset_templates(rng):
@@ -856,7 +889,7 @@ def random_case():
 
 
 CASES = [templates_case, groups_case, sessions_case, backpressure_case, workload_case, latency_case, resets_case,
-         reset_sweep_case, random_case]
+         reset_sweep_case, random_case, short_records_case]
 
 
 def main():

@@ -10,6 +10,7 @@ module order_encoder_tb;
   localparam int COMMAND_DEPTH = 32768;
   localparam int EXPECT_DEPTH = 16384;
   localparam int MEASURED = 1024;
+  localparam int WINDOWS = 8;
 
   // Command file operations, as the generator writes them
   localparam logic [7:0] OP_END = 8'h00;
@@ -27,6 +28,9 @@ module order_encoder_tb;
   localparam int BEAT_FIRST = 1;
   localparam int BEAT_UNGROUPED_LATENCY = 2;
   localparam int BEAT_GROUP_LATENCY = 3;
+
+  // A measured latency is exact unless this bit of its expected value makes it a bound
+  localparam int LATENCY_AT_MOST = 8;
 
   localparam int EXPECT_LAST = 0;
   localparam int EXPECT_FIRST = 1;
@@ -151,10 +155,14 @@ module order_encoder_tb;
   real    worst_short;
   int     ungrouped_count;
   int     group_count;
-  int     window_first;
-  int     window_last;
-  real    window_start [LANES];
-  real    window_end [LANES];
+  int     ungrouped_bound;
+  int     window_count;
+  int     window_first [WINDOWS];
+  int     window_last [WINDOWS];
+  int     window_lane [WINDOWS];
+  int     window_limit [WINDOWS];
+  real    window_start [WINDOWS][LANES];
+  real    window_end [WINDOWS][LANES];
 
   function automatic logic [311:0] expected_word(int lane, int index);
     return lane == 0 ? expected_lane0[index] : expected_lane1[index];
@@ -221,8 +229,7 @@ module order_encoder_tb;
     worst_short = -1.0;
     ungrouped_count = 0;
     group_count = 0;
-    window_first = -1;
-    window_last = -1;
+    window_count = 0;
     for (int l = 0; l < LANES; l++) begin
       received[l] = 0;
       expect_index[l] = 0;
@@ -241,8 +248,10 @@ module order_encoder_tb;
       ready_noise[l] = 32'h9E37_79B9 ^ l;
       cut_messages[l] = 0;
       skipped_messages[l] = 0;
-      window_start[l] = 0.0;
-      window_end[l] = 0.0;
+      for (int w = 0; w < WINDOWS; w++) begin
+        window_start[w][l] = 0.0;
+        window_end[w][l] = 0.0;
+      end
       for (int m = 0; m < MEASURED; m++) begin
         accept_time[l][m] = 0.0;
         accept_items[l][m] = 0;
@@ -267,8 +276,13 @@ module order_encoder_tb;
     if (!$value$plusargs("mac_phase_ns=%f", mac_phase)) begin
       mac_phase = 0.37;
     end
+
+    // An extra bound on every measured ungrouped message, 0 for none
+    if (!$value$plusargs("ungrouped_bound=%d", ungrouped_bound)) begin
+      ungrouped_bound = 0;
+    end
     stall_limit = 20000;
-    mac_follows_core = (test == "latency");
+    mac_follows_core = test == "latency" || test == "short_records" || test == "group_headers";
     if (mac_follows_core) begin
       mac_period = core_period;
       mac_phase = 0.0;
@@ -474,8 +488,15 @@ module order_encoder_tb;
           end
         end
         OP_WINDOW: begin
-          window_first = int'(arg[15:0]);
-          window_last = int'(arg[31:16]);
+          if (window_count < WINDOWS) begin
+            window_first[window_count] = int'(arg[15:0]);
+            window_last[window_count] = int'(arg[31:16]);
+            window_limit[window_count] = int'(tag[15:0]);
+            window_lane[window_count] = int'(tag[31:16]) - 1;
+            window_count++;
+          end else begin
+            fail("more throughput windows than the bench holds");
+          end
           pc++;
         end
         OP_NOTE: begin
@@ -647,11 +668,13 @@ module order_encoder_tb;
         if (last) begin
           in_message[l] = 0;
           beat_in_message[l] = 0;
-          if (received[l] == window_first) begin
-            window_start[l] = $realtime;
-          end
-          if (received[l] == window_last) begin
-            window_end[l] = $realtime;
+          for (int w = 0; w < window_count; w++) begin
+            if (received[l] == window_first[w]) begin
+              window_start[w][l] = $realtime;
+            end
+            if (received[l] == window_last[w]) begin
+              window_end[w][l] = $realtime;
+            end
           end
           received[l]++;
         end else begin
@@ -683,6 +706,7 @@ module order_encoder_tb;
     logic [311:0] want;
     int           message;
     real          cycles;
+    int           expected;
     want = expected_word(lane, expect_index[lane]);
     message = int'(want[303:288]);
     if (want[304 + EXPECT_END] || accept_kind[lane][message % MEASURED] == 2'b00) begin
@@ -700,11 +724,21 @@ module order_encoder_tb;
         worst_short = cycles;
       end
 
-      $display("bench: lane %0d message %0d ungrouped latency %0.2f cycles (B = %0d)", lane, message, cycles,
+      $display("bench: lane %0d message %0d ungrouped latency %0.2f cycles (%0d beats)", lane, message, cycles,
                accept_items[lane][message % MEASURED]);
-      if (!same_edge(cycles, accept_expected[lane][message % MEASURED])) begin
+      expected = accept_expected[lane][message % MEASURED][7:0];
+      if (accept_expected[lane][message % MEASURED][LATENCY_AT_MOST]) begin
+        if (cycles > real'(expected) + 0.01) begin
+          fail($sformatf("lane %0d message %0d: ungrouped latency %0.2f cycles, more than the bound of %0d", lane,
+                         message, cycles, expected));
+        end
+      end else if (!same_edge(cycles, expected)) begin
         fail($sformatf("lane %0d message %0d: ungrouped latency %0.2f cycles, the specification gives %0d", lane,
-                       message, cycles, accept_expected[lane][message % MEASURED]));
+                       message, cycles, expected));
+      end
+      if (ungrouped_bound > 0 && cycles > real'(ungrouped_bound) + 0.01) begin
+        fail($sformatf("lane %0d message %0d: ungrouped latency %0.2f cycles over %0d beats, more than %0d", lane,
+                       message, cycles, accept_items[lane][message % MEASURED], ungrouped_bound));
       end
     end else begin
       // Count back from publication at t + 10 + I + N to the header load at t + 5
@@ -741,22 +775,50 @@ module order_encoder_tb;
   task automatic report();
     real worst_rate;
     real rate;
+    real allowed;
+    bit  all_lanes;
+    string over [$];
     // Watch for extra messages before passing
     repeat (400) @(posedge core_clk);
     for (int l = 0; l < LANES; l++) begin
       $display("bench: lane %0d: %0d messages, %0d beats, %0d cut by reset, %0d optional not sent", l, received[l],
                accepted_beats[l], cut_messages[l], skipped_messages[l]);
     end
-    if (window_first >= 0) begin
-      worst_rate = 0.0;
+    worst_rate = 0.0;
+    all_lanes = 0;
+    for (int w = 0; w < window_count; w++) begin
       for (int l = 0; l < LANES; l++) begin
-        rate = (window_end[l] - window_start[l]) / real'(window_last - window_first) / core_period;
-        $display("bench: lane %0d: %0.3f cycles per message over messages %0d to %0d", l, rate, window_first,
-                 window_last);
-        if (rate > worst_rate) begin
-          worst_rate = rate;
+        if (window_lane[w] >= 0 && window_lane[w] != l) begin
+          continue;
+        end
+        if (window_end[w][l] <= window_start[w][l]) begin
+          fail($sformatf("window %0d lane %0d: messages %0d to %0d were not all seen", w, l, window_first[w],
+                         window_last[w]));
+          continue;
+        end
+        rate = (window_end[w][l] - window_start[w][l]) / real'(window_last[w] - window_first[w]) / core_period;
+        $display("bench: lane %0d: %0.3f cycles per message over messages %0d to %0d", l, rate, window_first[w],
+                 window_last[w]);
+        if (window_lane[w] < 0) begin
+          all_lanes = 1;
+          if (rate > worst_rate) begin
+            worst_rate = rate;
+          end
+        end
+
+        // Each end of the window is seen at the first mac_clk edge after it, so allow one mac_clk period
+        allowed = real'(window_limit[w]) / 100.0 * real'(window_last[w] - window_first[w]) * core_period
+                  + mac_period;
+        if (window_limit[w] > 0 && window_end[w][l] - window_start[w][l] > allowed) begin
+          over.push_back($sformatf("lane %0d: %0.3f cycles per message over messages %0d to %0d, more than %0.2f", l,
+                                   rate, window_first[w], window_last[w], real'(window_limit[w]) / 100.0));
         end
       end
+    end
+    foreach (over[i]) begin
+      fail(over[i]);
+    end
+    if (all_lanes) begin
       $display("FIGURE lane_cycles_per_message %0.2f", worst_rate);
       $display("FIGURE cycles %0d", core_cycles);
     end
