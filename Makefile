@@ -199,7 +199,8 @@ equiv-placed: $(PLACED_NETLIST) $(NETLIST)
 # the start. The sign-off bench runs in Verilator (scripts/run_bench.sh), and both read the same cases in tests/cases.
 # ---------------------------------------------------------------------------
 
-BENCH_TESTS ?= workload latency templates groups sessions backpressure resets reset_sweep random short_records
+BENCH_TESTS ?= workload latency templates groups sessions backpressure resets reset_sweep random short_records \
+	lane_throughput
 BENCH_PLUSARGS ?=
 BENCH_PASSED = tail -n 1 $(SIM_BUILD)/$$test.$$start.log | grep -qx 'BENCH PASS'
 

@@ -73,7 +73,8 @@
       "+test=resets",
       "+test=reset_sweep",
       "+test=random",
-      "+test=short_records"
+      "+test=short_records",
+      "+test=lane_throughput"
     ],
     "timescale": "1ns/1ps"
   },

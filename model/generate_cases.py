@@ -612,6 +612,38 @@ def short_records_case():
     return s
 
 
+# One lane's throughput on 128-byte messages
+
+THROUGHPUT_RECORDS = 150
+THROUGHPUT_SKIP = 20
+THROUGHPUT_LIMIT = 800
+
+
+def lane_throughput_case():
+    s = Scenario("lane_throughput", 122, "one lane, 128-byte messages, records of B beats back to back")
+    s.seed(0, range(128))
+
+    # B and Nr of each template; every root row draws on the latest source beat that rule 6 allows
+    shapes = [(8, 4), (7, 4), (6, 6), (8, 8)]
+    first = 0
+    for number, (beats, rows_count) in enumerate(shapes):
+        template = Template(first, beats, 120, worst_root(beats, 120, rows_count), version=0x1200 + number)
+        s.load(0, 1 + number, template)
+        first += rows_count
+    s.drain(settle=40)
+
+    # the window opens after the first records, so that the queue and pipeline are full
+    for number, (beats, rows_count) in enumerate(shapes):
+        s.note(f"B = {beats}, Nr = {rows_count}, {THROUGHPUT_RECORDS} records")
+        start = s.kept(0, len(s.expected[0]))
+        window = (start + THROUGHPUT_SKIP) | (start + THROUGHPUT_RECORDS - 1) << 16
+        s.emit(OP_WINDOW, arg=window, tag=THROUGHPUT_LIMIT | 1 << 16)
+        for step in range(THROUGHPUT_RECORDS):
+            s.message(1 + number, 0, (5 * step + number) % 128, beats)
+        s.drain()
+    return s
+
+
 # Resets
 
 def reset_templates(rng):
@@ -889,7 +921,7 @@ def random_case():
 
 
 CASES = [templates_case, groups_case, sessions_case, backpressure_case, workload_case, latency_case, resets_case,
-         reset_sweep_case, random_case, short_records_case]
+         reset_sweep_case, random_case, short_records_case, lane_throughput_case]
 
 
 def main():

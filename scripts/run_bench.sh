@@ -6,7 +6,7 @@
 set -e
 cd "$(dirname "$0")/.."
 build=${BENCH_BUILD:-build/tb}
-tests=${*:-"workload latency templates groups sessions backpressure resets reset_sweep random short_records"}
+tests=${*:-"workload latency templates groups sessions backpressure resets reset_sweep random short_records lane_throughput"}
 period=1
 
 # Regenerate the cases
