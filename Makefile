@@ -218,6 +218,27 @@ bench-sim:
 	done; \
 	[ -z "$$failed" ] || { echo "failed:$$failed (logs in $(SIM_BUILD))"; exit 1; }
 
+# The bench with a probe bound into the design that watches each lane's egress buffer macro write pins and the
+# offset allocator's count strobes. It holds every group header's last write to 8 cycles after the message's last
+# item counted, and every ungrouped message's last beat written to 9 cycles after its last command beat. The probe
+# reaches inside the design, so it stays out of the sign-off bench and runs in the simulator alone.
+PROBE_TESTS ?= group_headers
+PROBE_BUILD := $(BUILD)/probe
+
+.PHONY: probe-sim
+
+probe-sim: SIM_BUILD = $(PROBE_BUILD)
+probe-sim:
+	mkdir -p $(SIM_BUILD)
+	printf '%s\n' $(RTL_FILES) $(wildcard models/*.sv) tb/$(TOP)_tb.sv tb/egress_probe.sv > $(SIM_LIST)
+	@failed=""; for test in $(PROBE_TESTS); do \
+	  start=reset; $(call SIM_RUN,$$test) $(BENCH_PLUSARGS) > $(SIM_BUILD)/$$test.$$start.log 2>&1 && $(BENCH_PASSED) \
+	    && echo "$$test with the write probe: BENCH PASS" \
+	    || { echo "$$test with the write probe: failed"; failed="$$failed $$test"; }; \
+	  grep -h '^FIGURE' $(SIM_BUILD)/$$test.$$start.log || true; \
+	done; \
+	[ -z "$$failed" ] || { echo "failed:$$failed (logs in $(SIM_BUILD))"; exit 1; }
+
 # ---------------------------------------------------------------------------
 
 # Early sign-off on the placed layout, else on the netlist

@@ -644,6 +644,63 @@ def lane_throughput_case():
     return s
 
 
+# Group headers written after the last item counted
+
+HEADER_PAUSE = 24
+
+
+def group_headers_case():
+    s = Scenario("group_headers", 133, "group headers against the last item counted, and ungrouped writes")
+    rng = s.rng
+    for lane in range(LANES):
+        s.seed(lane, range(4))
+
+    # R = 21 puts the first header across beats 0 and 1, and 12-byte blocks move later ones across
+    plain = grouped_template(0, blocks=(12, 8))
+    straddle = grouped_template(4, root_bytes=21, blocks=(12, 8, 32, 4, 16, 7, 20, 1))
+    wide = grouped_template(16, beats=3, root_bytes=60, blocks=(32, 28))
+    ungrouped = Template(24, 4, 120, worst_root(4), version=0x0404)
+    for lane in range(LANES):
+        s.load(lane, 1, plain)
+        s.load(lane, 2, straddle)
+        s.load(lane, 3, wide)
+        s.load(lane, 4, ungrouped)
+    s.drain(settle=40)
+
+    def pause(template):
+        return {template.entry.root_beats - 1: lambda: s.idle(HEADER_PAUSE)}
+
+    eight = []
+    for g in range(8):
+        eight += [("open", g), ("entry", g)]
+        eight += [("entry", rng.randrange(g + 1)) for _ in range(g % 3)]
+    nested = [("open", 0), ("entry", 0), ("open", 1), ("entry", 1), ("entry", 0), ("open", 1), ("entry", 1),
+              ("entry", 1)]
+    cases = [
+        ("open a, entry a, open b after a pause", 1, plain, [("open", 0), ("entry", 0), ("open", 1)]),
+        ("39 entries before the second open", 1, plain, [("open", 0)] + [("entry", 0)] * 39 + [("open", 1)]),
+        ("eight instances, entries interleaved", 2, straddle, eight),
+        ("headers across beat boundaries", 2, straddle,
+         [("open", 0), ("entry", 0), ("open", 3), ("entry", 3), ("open", 7), ("entry", 7), ("entry", 0),
+          ("open", 5), ("entry", 5), ("entry", 3)]),
+        ("nested instances", 1, plain, nested),
+        ("nested instances, three beats of root", 3, wide,
+         [("open", 0), ("entry", 0), ("open", 1), ("entry", 1), ("entry", 1), ("entry", 0), ("open", 1),
+          ("entry", 0), ("entry", 1)]),
+        ("last instance empty", 2, straddle, [("open", 2), ("entry", 2), ("entry", 2), ("open", 6)]),
+    ]
+    for lane in range(LANES):
+        for title, tid, template, items in cases:
+            s.note(f"{title}, lane {lane}")
+            s.message(tid, lane, lane, template.entry.root_beats, items=items, interrupt=pause(template))
+            s.drain(settle=20)
+        s.note(f"ungrouped, lane {lane}")
+        for session in range(2):
+            s.message(4, lane, session, 4)
+            s.drain(settle=20)
+    return s
+
+
 # Resets
 
 def reset_templates(rng):
@@ -921,7 +978,8 @@ def random_case():
 
 
 CASES = [templates_case, groups_case, sessions_case, backpressure_case, workload_case, latency_case, resets_case,
-         reset_sweep_case, random_case, short_records_case, lane_throughput_case]
+         reset_sweep_case, random_case, short_records_case, lane_throughput_case,
+         group_headers_case]
 
 
 def main():
