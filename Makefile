@@ -45,6 +45,7 @@ test:
 	$(PYTHON) tests/test_ci_steps.py
 	$(PYTHON) tests/test_clock_gating.py
 	$(PYTHON) tests/test_hold_census.py
+	$(PYTHON) tests/test_reset_fanin.py
 
 # Synthesis
 synth: $(NETLIST)
@@ -419,6 +420,19 @@ picture: scripts/layout_picture.tcl scripts/layout_picture.py
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(PNR_DIR) $(BUILD)/equiv_placed $(BUILD)/equiv_placed_mutant
+
+# Registers with an asynchronous clear or preset in the combinational fan-in of the write pins of every memory
+# that keeps its contents through a core reset (egress buffers, message length entries, session tables and
+# descriptor stores), on the synthesized netlist. Such a register can change a write between clock edges.
+RESET_FANIN_DIR := $(BUILD)/reset_fanin
+RESET_FANIN_LIBERTY = $(foreach flavour,$(SYNTH_FLAVOURS),$(KIT_DIR)/lib/NLDM/asap7sc7p5t_*_$(flavour)_SS_nldm_*) \
+	$(foreach macro,$(MACROS),$(KIT_DIR)/lib/NLDM/$(macro).lib)
+
+.PHONY: reset-fanin
+
+reset-fanin: $(NETLIST) scripts/reset_fanin.py
+	$(PYTHON) scripts/reset_fanin.py --netlist $(NETLIST) $(foreach pattern,$(RESET_FANIN_LIBERTY),--liberty '$(pattern)') \
+	  --out $(RESET_FANIN_DIR)/report.txt
 
 # ---------------------------------------------------------------------------
 # Continuous integration: function checks of sign-off, the flow through placement with its own checks,
