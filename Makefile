@@ -45,6 +45,7 @@ test:
 	$(PYTHON) tests/test_ci_steps.py
 	$(PYTHON) tests/test_clock_gating.py
 	$(PYTHON) tests/test_hold_census.py
+	$(PYTHON) tests/test_reset_fanin.py
 
 # Synthesis
 synth: $(NETLIST)
@@ -195,11 +196,13 @@ equiv-placed: $(PLACED_NETLIST) $(NETLIST)
 
 # ---------------------------------------------------------------------------
 # Testbench in the simulator, each run once from reset and once from a random start state of the design.
-# BENCH_TESTS picks the runs and SIM_SEED the start. The sign-off bench runs in Verilator
-# (scripts/run_bench.sh), and both read the same cases in tests/cases.
+# BENCH_TESTS picks the runs, BENCH_PLUSARGS adds plusargs to each (+ungrouped_bound=9, say) and SIM_SEED sets
+# the start. The sign-off bench runs in Verilator (scripts/run_bench.sh), and both read the same cases in tests/cases.
 # ---------------------------------------------------------------------------
 
-BENCH_TESTS ?= workload latency templates groups sessions backpressure resets reset_sweep random
+BENCH_TESTS ?= workload latency templates groups sessions backpressure resets reset_sweep random short_records \
+	lane_throughput
+BENCH_PLUSARGS ?=
 BENCH_PASSED = tail -n 1 $(SIM_BUILD)/$$test.$$start.log | grep -qx 'BENCH PASS'
 
 .PHONY: bench-sim
@@ -208,11 +211,32 @@ bench-sim:
 	mkdir -p $(SIM_BUILD)
 	printf '%s\n' $(RTL_FILES) $(wildcard models/*.sv) tb/$(TOP)_tb.sv > $(SIM_LIST)
 	@failed=""; for test in $(BENCH_TESTS); do \
-	  start=reset; $(call SIM_RUN,$$test) > $(SIM_BUILD)/$$test.$$start.log 2>&1 && $(BENCH_PASSED) \
+	  start=reset; $(call SIM_RUN,$$test) $(BENCH_PLUSARGS) > $(SIM_BUILD)/$$test.$$start.log 2>&1 && $(BENCH_PASSED) \
 	    && echo "$$test from reset: BENCH PASS" || { echo "$$test from reset: failed"; failed="$$failed $$test"; }; \
-	  start=random; $(call SIM_RANDOM_START,$$test) > $(SIM_BUILD)/$$test.$$start.log 2>&1 && $(BENCH_PASSED) \
+	  start=random; $(call SIM_RANDOM_START,$$test) $(BENCH_PLUSARGS) > $(SIM_BUILD)/$$test.$$start.log 2>&1 && $(BENCH_PASSED) \
 	    && echo "$$test from a random start: BENCH PASS" \
 	    || { echo "$$test from a random start: failed"; failed="$$failed $$test/random"; }; \
+	done; \
+	[ -z "$$failed" ] || { echo "failed:$$failed (logs in $(SIM_BUILD))"; exit 1; }
+
+# The bench with a probe bound into the design that watches each lane's egress buffer macro write pins and the
+# offset allocator's count strobes. It holds every group header's last write to 8 cycles after the message's last
+# item counted, and every ungrouped message's last beat written to 9 cycles after its last command beat. The probe
+# reaches inside the design, so it stays out of the sign-off bench and runs in the simulator alone.
+PROBE_TESTS ?= group_headers
+PROBE_BUILD := $(BUILD)/probe
+
+.PHONY: probe-sim
+
+probe-sim: SIM_BUILD = $(PROBE_BUILD)
+probe-sim:
+	mkdir -p $(SIM_BUILD)
+	printf '%s\n' $(RTL_FILES) $(wildcard models/*.sv) tb/$(TOP)_tb.sv tb/egress_probe.sv > $(SIM_LIST)
+	@failed=""; for test in $(PROBE_TESTS); do \
+	  start=reset; $(call SIM_RUN,$$test) $(BENCH_PLUSARGS) > $(SIM_BUILD)/$$test.$$start.log 2>&1 && $(BENCH_PASSED) \
+	    && echo "$$test with the write probe: BENCH PASS" \
+	    || { echo "$$test with the write probe: failed"; failed="$$failed $$test"; }; \
+	  grep -h '^FIGURE' $(SIM_BUILD)/$$test.$$start.log || true; \
 	done; \
 	[ -z "$$failed" ] || { echo "failed:$$failed (logs in $(SIM_BUILD))"; exit 1; }
 
@@ -396,6 +420,19 @@ picture: scripts/layout_picture.tcl scripts/layout_picture.py
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(PNR_DIR) $(BUILD)/equiv_placed $(BUILD)/equiv_placed_mutant
+
+# Registers with an asynchronous clear or preset in the combinational fan-in of the write pins of every memory
+# that keeps its contents through a core reset (egress buffers, message length entries, session tables and
+# descriptor stores), on the synthesized netlist. Such a register can change a write between clock edges.
+RESET_FANIN_DIR := $(BUILD)/reset_fanin
+RESET_FANIN_LIBERTY = $(foreach flavour,$(SYNTH_FLAVOURS),$(KIT_DIR)/lib/NLDM/asap7sc7p5t_*_$(flavour)_SS_nldm_*) \
+	$(foreach macro,$(MACROS),$(KIT_DIR)/lib/NLDM/$(macro).lib)
+
+.PHONY: reset-fanin
+
+reset-fanin: $(NETLIST) scripts/reset_fanin.py
+	$(PYTHON) scripts/reset_fanin.py --netlist $(NETLIST) $(foreach pattern,$(RESET_FANIN_LIBERTY),--liberty '$(pattern)') \
+	  --out $(RESET_FANIN_DIR)/report.txt
 
 # ---------------------------------------------------------------------------
 # Continuous integration: function checks of sign-off, the flow through placement with its own checks,

@@ -72,7 +72,9 @@
       "+test=backpressure",
       "+test=resets",
       "+test=reset_sweep",
-      "+test=random"
+      "+test=random",
+      "+test=short_records",
+      "+test=lane_throughput"
     ],
     "timescale": "1ns/1ps"
   },

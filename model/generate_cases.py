@@ -7,8 +7,8 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from cases import (GROUP_HEADER_CYCLES, BEAT_GROUP_LATENCY, BEAT_UNGROUPED_LATENCY, LANES, OP_WINDOW, READY_HIGH,
-                   READY_LOW, READY_MOSTLY, READY_RANDOM, READY_UNTIL, Scenario, Template, latest_source,
+from cases import (GROUP_HEADER_CYCLES, BEAT_GROUP_LATENCY, BEAT_UNGROUPED_LATENCY, LANES, LATENCY_AT_MOST, OP_WINDOW,
+                   READY_HIGH, READY_LOW, READY_MOSTLY, READY_RANDOM, READY_UNTIL, Scenario, Template, latest_source,
                    random_template, worst_root, write_latency)
 from order_encoder import Descriptor, Entry, copy, sequence, timestamp
 
@@ -579,6 +579,128 @@ def latency_case():
     return s
 
 
+# Records shorter than B
+
+SHORT_ROOT_BEATS = 8
+LATENCY_BOUND = 9
+
+
+def short_records_case():
+    s = Scenario("short_records", 111, "records of 1 to 8 beats on a template of B = Nr = 8, R = 248")
+    for lane in range(LANES):
+        s.seed(lane, range(2))
+
+    # row i writes destination beat i from record beat i alone
+    rows = [[sequence(8), timestamp(16), copy(4, 8, 24)]]
+    rows += [[copy(32 * i, 16, 32 * i), copy(32 * i + 16, 16, 32 * i + 16)] for i in range(1, SHORT_ROOT_BEATS)]
+    template = Template(0, SHORT_ROOT_BEATS, 248, rows, version=0x5858)
+    for lane in range(LANES):
+        s.load(lane, 1, template)
+    s.drain(settle=40)
+
+    # a record of B beats holds the bound, a shorter one of k beats takes Nr + 8 - k
+    nr = template.entry.root_rows
+    for lane in range(LANES):
+        s.note(f"records of 1 to 8 beats, lane {lane}")
+        for beats in range(1, SHORT_ROOT_BEATS + 1):
+            if beats == template.entry.root_beats:
+                latency = LATENCY_AT_MOST | LATENCY_BOUND
+            else:
+                latency = nr + 8 - beats
+            s.message(1, lane, beats % 2, beats, measure=BEAT_UNGROUPED_LATENCY, latency=latency)
+            s.drain(settle=20)
+    return s
+
+
+# One lane's throughput on 128-byte messages
+
+THROUGHPUT_RECORDS = 150
+THROUGHPUT_SKIP = 20
+THROUGHPUT_LIMIT = 800
+
+
+def lane_throughput_case():
+    s = Scenario("lane_throughput", 122, "one lane, 128-byte messages, records of B beats back to back")
+    s.seed(0, range(128))
+
+    # B and Nr of each template; every root row draws on the latest source beat that rule 6 allows
+    shapes = [(8, 4), (7, 4), (6, 6), (8, 8)]
+    first = 0
+    for number, (beats, rows_count) in enumerate(shapes):
+        template = Template(first, beats, 120, worst_root(beats, 120, rows_count), version=0x1200 + number)
+        s.load(0, 1 + number, template)
+        first += rows_count
+    s.drain(settle=40)
+
+    # the window opens after the first records, so that the queue and pipeline are full
+    for number, (beats, rows_count) in enumerate(shapes):
+        s.note(f"B = {beats}, Nr = {rows_count}, {THROUGHPUT_RECORDS} records")
+        start = s.kept(0, len(s.expected[0]))
+        window = (start + THROUGHPUT_SKIP) | (start + THROUGHPUT_RECORDS - 1) << 16
+        s.emit(OP_WINDOW, arg=window, tag=THROUGHPUT_LIMIT | 1 << 16)
+        for step in range(THROUGHPUT_RECORDS):
+            s.message(1 + number, 0, (5 * step + number) % 128, beats)
+        s.drain()
+    return s
+
+
+# Group headers written after the last item counted
+
+HEADER_PAUSE = 24
+
+
+def group_headers_case():
+    s = Scenario("group_headers", 133, "group headers against the last item counted, and ungrouped writes")
+    rng = s.rng
+    for lane in range(LANES):
+        s.seed(lane, range(4))
+
+    # R = 21 puts the first header across beats 0 and 1, and 12-byte blocks move later ones across
+    plain = grouped_template(0, blocks=(12, 8))
+    straddle = grouped_template(4, root_bytes=21, blocks=(12, 8, 32, 4, 16, 7, 20, 1))
+    wide = grouped_template(16, beats=3, root_bytes=60, blocks=(32, 28))
+    ungrouped = Template(24, 4, 120, worst_root(4), version=0x0404)
+    for lane in range(LANES):
+        s.load(lane, 1, plain)
+        s.load(lane, 2, straddle)
+        s.load(lane, 3, wide)
+        s.load(lane, 4, ungrouped)
+    s.drain(settle=40)
+
+    def pause(template):
+        return {template.entry.root_beats - 1: lambda: s.idle(HEADER_PAUSE)}
+
+    eight = []
+    for g in range(8):
+        eight += [("open", g), ("entry", g)]
+        eight += [("entry", rng.randrange(g + 1)) for _ in range(g % 3)]
+    nested = [("open", 0), ("entry", 0), ("open", 1), ("entry", 1), ("entry", 0), ("open", 1), ("entry", 1),
+              ("entry", 1)]
+    cases = [
+        ("open a, entry a, open b after a pause", 1, plain, [("open", 0), ("entry", 0), ("open", 1)]),
+        ("39 entries before the second open", 1, plain, [("open", 0)] + [("entry", 0)] * 39 + [("open", 1)]),
+        ("eight instances, entries interleaved", 2, straddle, eight),
+        ("headers across beat boundaries", 2, straddle,
+         [("open", 0), ("entry", 0), ("open", 3), ("entry", 3), ("open", 7), ("entry", 7), ("entry", 0),
+          ("open", 5), ("entry", 5), ("entry", 3)]),
+        ("nested instances", 1, plain, nested),
+        ("nested instances, three beats of root", 3, wide,
+         [("open", 0), ("entry", 0), ("open", 1), ("entry", 1), ("entry", 1), ("entry", 0), ("open", 1),
+          ("entry", 0), ("entry", 1)]),
+        ("last instance empty", 2, straddle, [("open", 2), ("entry", 2), ("entry", 2), ("open", 6)]),
+    ]
+    for lane in range(LANES):
+        for title, tid, template, items in cases:
+            s.note(f"{title}, lane {lane}")
+            s.message(tid, lane, lane, template.entry.root_beats, items=items, interrupt=pause(template))
+            s.drain(settle=20)
+        s.note(f"ungrouped, lane {lane}")
+        for session in range(2):
+            s.message(4, lane, session, 4)
+            s.drain(settle=20)
+    return s
+
+
 # Resets
 
 def reset_templates(rng):
@@ -856,7 +978,8 @@ def random_case():
 
 
 CASES = [templates_case, groups_case, sessions_case, backpressure_case, workload_case, latency_case, resets_case,
-         reset_sweep_case, random_case]
+         reset_sweep_case, random_case, short_records_case, lane_throughput_case,
+         group_headers_case]
 
 
 def main():
