@@ -355,8 +355,10 @@ $(HANDOFF_WORK)/check.%.log: $(HANDOFF_DIR)/$(TOP).%.sdc $(HANDOFF_DIR)/$(TOP).v
 	mv $@.failed $@
 
 # The read-back on bad constraints (an unknown command, a port that matches nothing, a missing output delay),
-# and the abstract of a layout without the keep-out's routing blockages
-handoff-test: $(HANDOFF_WORK)/check.SS.func.log
+# the abstract of a layout without the keep-out's routing blockages or with a wire in the keep-out, and the
+# hand-off abstract: keep-out open on M1 to M4 and out of the footprint, read with and without the OVERLAP
+# layer, and cells placed and wired in its keep-out in a small die
+handoff-test: $(HANDOFF_WORK)/check.SS.func.log $(HANDOFF_ABSTRACT)
 	LAYOUT=$(LAYOUT) TIMING_HOOK=$(TIMING_HOOK) THREADS=$(THREADS) $(PYTHON) tests/test_handoff_check.py
 
 # The clock-gated units and top against release 1.0 in Verilator, the template directory and top against
