@@ -662,14 +662,51 @@ with every layout change that moves a pin.
 Abstract
 --------
 
-The outline is the die of the specification (Floorplan and clocking). Pins
-sit on M4 on the west and east edges and on M5 on the north edge. Signals of
-the block use M1 to M7, so each of those layers is obstructed over the whole
-block except a 1 um ring along the edges. Inside that ring the abstract keeps
-the block's own shapes, so that the pins can be reached from outside. The
-25 um by 25 um keep-out at the south-west corner is obstructed on M1 to M4
-on its own. The block places no cell there and routes nothing on M1 to M4
-over it.
+The outline is the die of the specification (Floorplan and clocking). The
+block's footprint is that rectangle without the 25 um by 25 um keep-out at
+its south-west corner, given as two rectangles on the ``OVERLAP`` layer in an
+``OBS`` statement of their own, so that you can place the monitor's cells in
+the corner.
+
+Pins sit on M4 on the west and east edges and on M5 on the north edge, and
+none lies in the keep-out. Signals of the block use M1 to M7, so each of
+those layers is obstructed over the block except a 1 um ring along the
+edges, where the abstract keeps the block's own shapes so that the pins can
+be reached from outside. The block has no cell and no shape on M1 to M4 in
+the keep-out, and the abstract leaves those layers open there, so you can
+wire the monitor in the corner and reach it from the west and south edges.
+M5 to M7 stay obstructed over the keep-out, because the block's M5 and M6
+straps, its supply via stacks and its signal wires cross it. ``make
+handoff`` stops if any pin or shape of the block on M1 to M4 lies in the
+keep-out.
+
+===========  ==================================  ===========================
+Layers       Over the block                      Over the keep-out
+===========  ==================================  ===========================
+``OVERLAP``  footprint                           not covered
+M1 to M4     obstructed inside the 1 um ring     open
+M5 to M7     obstructed inside the 1 um ring     obstructed
+M8, M9       supply pins (the mesh straps)       supply pins
+===========  ==================================  ===========================
+
+The ASAP7 technology LEF leaves the ``OVERLAP`` layer commented out, so you
+must define it in yours (``LAYER OVERLAP`` with ``TYPE OVERLAP``) to use the
+corner. Without it, OpenROAD drops the footprint with a warning and takes
+the block as the full rectangle, but keeps every obstruction on the signal
+layers. Note also that not every legalizer reads the footprint.
+OpenROAD's detailed placement keeps cells in the corner, while the
+legalizer of the layout tool that built the block moves them out of it, so
+check where your monitor's cells end up, or place them fixed.
+
+``make handoff-test`` reads the abstract back in OpenROAD with a copy of the
+technology LEF that defines ``OVERLAP``, places it as a fixed block in a
+small die, legalizes two inverters in its keep-out and wires them there on
+M2 and M3 with no routing violation. It also reads the abstract with the
+kit's own technology LEF and checks that every signal layer keeps its
+obstructions. Both cases passed on the layout of the ninth sign-off (final
+DEF sha256 ``816aaafc``), where the final DEF and the GDS also hold no shape
+on M1 to M4 or on the vias below M5 in the keep-out (the run record Abstract
+keep-out).
 
 The supply pins ``VDD`` and ``VSS`` are the straps of the block's mesh,
 1.6 um wide every 8 um for each supply, on M8 (east to west) and on M9 (north
