@@ -441,12 +441,22 @@ which gives up to 8.96 ns.
 Resets
 ------
 
-Each clock domain has its own reset. ``core_rst_n`` and ``mac_rst_n`` act
-at once when asserted and are released through a two-flop synchronizer of
-their own domain, so the domain's logic leaves reset at the second edge of
-its clock after the port rises. While ``test_mode`` is 1 both synchronized
-resets are held released. A reset clears every control register of its
-domain. Data registers and memories have no reset.
+Each clock domain has its own reset. ``core_rst_n`` and ``mac_rst_n`` are
+released through a two-flop synchronizer of their own domain, so the
+domain's logic leaves reset at the second edge of its clock after the port
+rises. While ``test_mode`` is 1 both synchronized resets are held released.
+A reset clears every control register of its domain. Data registers and
+memories have no reset.
+
+``mac_rst_n`` acts at once when asserted. ``core_rst_n`` acts at once only
+on ``cmd_tready`` and on the handshake flags ``core_up`` and ``core_ack``.
+The rest of the core logic clears at the third ``core_clk`` edge after the
+port falls, through a second synchronized reset that is asserted at clock
+edges only and released at the same edge as the first. Its registers drive
+the write pins of the egress buffer, the message lengths, the session table
+and the descriptor store, whose contents outlive the reset, so a reset
+asserted between two edges must not change those pins before the next edge.
+Until the third edge the core logic runs on with the command port closed.
 
 At power-up you must assert both resets, each for at least the minimum
 length below, with both clocks running. They can be released in either
@@ -492,11 +502,15 @@ high, ``mac_ack`` is low and it sees ``core_up`` high.
 Reset of core_clk alone
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-#. The core logic of every lane clears at once, including the egress write
-   base and the message write pointer, and ``core_up`` falls.
+#. ``core_up`` falls at once. The core logic of every lane, including the
+   egress write base and the message write pointer, clears at the third
+   ``core_clk`` edge. Until then it can still write beats into its own free
+   space and publish messages.
 #. The ``mac_clk`` side sees ``core_up`` low after two stages and from then
-   on starts no message. The cleared write pointer arrives two stages later,
-   so neither the stale nor a partly cleared pointer can start one.
+   on starts no message. Every later move of the write pointer, a
+   publication or the clear, arrives two stages after that, so a message
+   published after the reset asserts is never started, and neither the
+   stale nor a partly cleared pointer can start one.
 #. The ``mac_clk`` side finishes the message that it has started. Its beats
    leave as ``eg_tready`` takes them, with ``eg_tvalid`` high throughout.
    Once its last beat has been read from the buffer (up to two beats can
@@ -546,9 +560,8 @@ and either can be asserted again while a handshake is in progress.
 Minimum length
 ~~~~~~~~~~~~~~
 
-Every control register has an asynchronous reset, so any reset clears its
-domain at once, and each reset indication is a flag held until the other
-side answers it. The length matters only for an acknowledgement that is
+Each reset indication is a flag that a reset clears or sets at once and
+that is held until the other side answers it. The length matters only for an acknowledgement that is
 being withdrawn when the reset starts. Suppose the mac side has just seen
 ``core_up`` rise and a core reset follows. The mac side can still act on
 the old ``core_up`` at up to three ``mac_clk`` edges after the reset is
@@ -564,7 +577,9 @@ released, more than ``L`` + 2 ns after the assertion for a reset of length
 Each reset must therefore be held for at least 4 cycles of ``mac_clk``
 (5.12 ns). That leaves more than 3 ns for the first sample to settle, and
 it holds for any pair of clock periods, because four periods of the slower
-clock exceed three of either clock.
+clock exceed three of either clock. The length also lets the second core
+reset see the port low at three ``core_clk`` edges or more, so it is
+asserted and clears the core logic before the port is released.
 
 Ports during and after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -682,9 +697,9 @@ fed one tree level higher and clocked about one buffer stage ahead of its
 registers, which spares hold delay on its inputs. The others share their
 registers' latency.
 
-Every flop except the four reset synchronizer flops is on a scan chain. The
-42 chains (40 on ``core_clk``, 2 on ``mac_clk``) never mix the clocks and
-hold at most 800 flops each. The scan flops have only an inverted output, so
+Every flop is on a scan chain except the two reset synchronizer flops that
+the reset ports clear. The 42 chains (40 on ``core_clk``, 2 on ``mac_clk``)
+never mix the clocks and hold at most 800 flops each. The scan flops have only an inverted output, so
 each chain inverts at every stage. Asynchronous-reset flops take a scan mux
 in front of their data input. ``scan_en`` is buffered as a tree. The chains
 are stitched by location after the first placement and ordered again once
@@ -701,7 +716,9 @@ while ``scan_en`` is high, so that scan shift and capture clock every flop.
 The registers below a gate are written without a hold term wherever the
 gate's enable is exactly their load condition. A register that is also
 cleared or loaded by another event has that event in its gate's enable.
-Asynchronous resets act whatever the gate does.
+Asynchronous resets act whatever the gate does. A gate in front of
+registers that the second core reset clears also opens while that reset is
+asserted.
 
 A lane's 64 template directory valid bits share one gate, which opens for
 any directory write and in the cycle after a row write, and each bit keeps
@@ -775,10 +792,8 @@ Registers without a clock gate
 =====================================================  =========================================================
 Registers                                              Reason
 =====================================================  =========================================================
-``u_core_reset.*``                                     reset synchronizer, which must see every edge and stays
-                                                       off the scan chains
-``u_mac_reset.*``                                      reset synchronizer, which must see every edge and stays
-                                                       off the scan chains
+``u_core_reset.*``                                     reset synchronizer, which must see every edge
+``u_mac_reset.*``                                      reset synchronizer, which must see every edge
 ``u_ingress.tdata_q*``                                 port register, loaded on every clock, so that the port
                                                        registers share one clock arrival
 ``u_ingress.ts_q*``                                    port register, loaded on every clock, so that the port

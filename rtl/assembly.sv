@@ -86,7 +86,7 @@ module assembly (
   // Carry the pass control beside the crossbar (L5, L6)
   assign load_second = valid5_q && !stall;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid5_q <= 1'b0;
       valid6_q <= 1'b0;
@@ -178,7 +178,7 @@ module assembly (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       record_count_q <= '0;
     end else begin
@@ -253,7 +253,7 @@ module assembly (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid7_q <= 1'b0;
     end else if (!stall) begin
@@ -285,7 +285,7 @@ module assembly (
   end
 
   // Offer the finished beat or item (L8)
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       item_valid <= 1'b0;
     end else if (!stall) begin

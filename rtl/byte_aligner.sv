@@ -98,7 +98,7 @@ module byte_aligner (
   assign low_bytes = 32'hffff_ffff << low_q;
   assign end_bytes = (place_offset == 5'd0) ? 32'hffff_ffff : ~(32'hffff_ffff << place_offset);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid_q <= 1'b0;
       out_final_q <= 1'b0;

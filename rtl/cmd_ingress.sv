@@ -5,6 +5,7 @@ module cmd_ingress #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             clocked_rst_n,
   input  logic             scan_en,
 
   // command stream
@@ -44,18 +45,13 @@ module cmd_ingress #(
   logic         tready_q;
 
   // Register the ports
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tvalid_q <= 1'b0;
-    end else begin
-      tvalid_q <= cmd_tvalid;
-    end
-  end
-
+  // The valid register has no reset, since a reset must not put logic between the port and its flop.
+  // Its beat counts only with ready_seen_q.
   always_ff @(posedge clk) begin
-    tdata_q <= cmd_tdata;
-    tlast_q <= cmd_tlast;
-    ts_q    <= ts_value;
+    tvalid_q <= cmd_tvalid;
+    tdata_q  <= cmd_tdata;
+    tlast_q  <= cmd_tlast;
+    ts_q     <= ts_value;
   end
 
   // The byte qualifiers are registered with the beat but never change the result
@@ -83,8 +79,8 @@ module cmd_ingress #(
   assign port_lane      = expect_first_q ? header_lane[LANE_BITS-1:0] : record_lane_q;
   assign port_discard   = expect_first_q ? header_discard : record_discard_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!clocked_rst_n) begin
       expect_first_q   <= 1'b1;
       record_lane_q    <= '0;
       record_discard_q <= 1'b0;
@@ -159,8 +155,8 @@ module cmd_ingress #(
     skid_tail_q <= port_beat;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!clocked_rst_n) begin
       skid_count_q <= '0;
       skid_any_q   <= '0;
     end else begin
@@ -182,12 +178,20 @@ module cmd_ingress #(
   assign beat_ts    = candidate.ts;
 
   // Ready for a beat only if the skid can hold it and the one that may already be on its way
+  // The ready output falls at once in a reset, while the flag that qualifies the port beat clears at a
+  // clock edge with the lanes that it reaches.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tready_q     <= 1'b0;
+      tready_q <= 1'b0;
+    end else begin
+      tready_q <= &lane_enable && {1'b0, skid_count_next} + {2'b0, tready_q} <= 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!clocked_rst_n) begin
       ready_seen_q <= 1'b0;
     end else begin
-      tready_q     <= &lane_enable && {1'b0, skid_count_next} + {2'b0, tready_q} <= 3'd1;
       ready_seen_q <= tready_q;
     end
   end

@@ -93,7 +93,7 @@ module config_unit (
                          && !checking_q && !write_q;
   assign idle          = command_ready && !command_q && !invalidate_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       invalidate_q <= 1'b0;
     end else begin
@@ -101,7 +101,7 @@ module config_unit (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       command_q <= 1'b0;
     end else begin
@@ -147,7 +147,7 @@ module config_unit (
   assign row_total    = field_rows_q[4:0] + field_groups_q[4:0];
   assign check_start  = pending_q && fields_legal;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending_q <= 1'b0;
       refuse_q  <= 1'b0;
@@ -178,7 +178,7 @@ module config_unit (
   );
 
   // Check each row as it returns
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       returning_q <= '0;
     end else begin
@@ -326,7 +326,7 @@ module config_unit (
 
   assign check_done = checking_q && checked_q == row_total_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       checking_q <= 1'b0;
     end else if (check_start) begin
@@ -359,7 +359,7 @@ module config_unit (
   end
 
   // Write the entry, valid only when every rule holds
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_q       <= 1'b0;
       write_valid_q <= 1'b0;

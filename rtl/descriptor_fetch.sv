@@ -232,7 +232,7 @@ module descriptor_fetch (
   end
 
   // Step through the record
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_q       <= STATE_IDLE;
       rows_issued_q <= '0;
@@ -322,7 +322,7 @@ module descriptor_fetch (
   assign ram_rdata = table_rdata;
 
   // Carry each token beside its read (L2, L3)
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       token2_valid_q <= 1'b0;
       token3_valid_q <= 1'b0;
@@ -375,7 +375,7 @@ module descriptor_fetch (
   end
 
   // Copy the occupied flag, each copy driving part of the row choice
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_count_q <= '0;
       held_any_q   <= '0;

@@ -3,6 +3,7 @@
 module egress_buffer (
   input  logic         core_clk,
   input  logic         core_rst_n,
+  input  logic         core_clocked_rst_n,
   input  logic         mac_clk,
   input  logic         mac_rst_n,
   input  logic         scan_en,
@@ -44,6 +45,7 @@ module egress_buffer (
   egress_write u_write (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
+    .clocked_rst_n  (core_clocked_rst_n),
     .scan_en        (scan_en),
     .wr_valid       (wr_valid),
     .wr_ready       (wr_ready),

@@ -3,6 +3,7 @@
 module egress_write (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              clocked_rst_n,
   input  logic              scan_en,
 
   input  logic              wr_valid,
@@ -41,6 +42,10 @@ module egress_write (
   logic [4:0]  msg_write_next;
   logic        open_q;
   logic        discard_q;
+  logic        write_up_q;
+  logic        write_ack_q;
+  logic        up_next;
+  logic        ack_next;
   logic        core_up_q;
   logic        core_ack_q;
 
@@ -62,32 +67,33 @@ module egress_write (
   logic [7:0]  free_next;
 
   // Synchronize the mac side
-  // The acknowledgement goes through one stage more than the beat read pointer's path (two
+  // The synchronizers clear at clock edges only, since the message FIFO check reaches the buffer's write
+  // enable. The acknowledgement goes through one stage more than the beat read pointer's path (two
   // stages and the binary register), so a pointer cleared with it is seen no later than it.
-  sync_cell #(.WIDTH(1), .STAGES(2)) u_mac_up_sync (
+  sync_cell #(.WIDTH(1), .STAGES(2), .SYNC_CLEAR(1'b1)) u_mac_up_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (clocked_rst_n),
     .d     (mac_up),
     .q     (mac_up_seen)
   );
 
-  sync_cell #(.WIDTH(1), .STAGES(4)) u_mac_ack_sync (
+  sync_cell #(.WIDTH(1), .STAGES(4), .SYNC_CLEAR(1'b1)) u_mac_ack_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (clocked_rst_n),
     .d     (mac_ack),
     .q     (mac_ack_seen)
   );
 
-  sync_cell #(.WIDTH(8), .STAGES(2)) u_beat_read_sync (
+  sync_cell #(.WIDTH(8), .STAGES(2), .SYNC_CLEAR(1'b1)) u_beat_read_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (clocked_rst_n),
     .d     (beat_read_gray),
     .q     (beat_read_seen)
   );
 
-  sync_cell #(.WIDTH(5), .STAGES(2)) u_msg_read_sync (
+  sync_cell #(.WIDTH(5), .STAGES(2), .SYNC_CLEAR(1'b1)) u_msg_read_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (clocked_rst_n),
     .d     (msg_read_gray),
     .q     (msg_read_seen)
   );
@@ -97,8 +103,8 @@ module egress_write (
     assign beat_read_binary[i] = ^beat_read_seen[7:i];
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!clocked_rst_n) begin
       beat_read_q <= '0;
     end else begin
       beat_read_q <= beat_read_binary;
@@ -108,7 +114,7 @@ module egress_write (
   // Check beats and entries
   // Neither ready depends on the other port's valid, because the writer already raises a
   // beat and the end of its message together only when both are ready. A drop needs no entry.
-  assign accepting  = core_up_q & ~core_ack_q;
+  assign accepting  = write_up_q & ~write_ack_q;
   assign msg_full   = msg_write_gray == {~msg_read_seen[4:3], msg_read_seen[2:0]};
   assign beat_free  = discard_q | ({1'b0, wr_index} < free_q);
   assign entry_free = discard_q | msg_drop | ~msg_full;
@@ -134,15 +140,15 @@ module egress_write (
   assign free_next     = publish ? free_publish : free_keep;
 
   // Detect a mac side reset
-  assign mac_lost  = ~mac_up_seen & ~core_ack_q & ~discard_q;
+  assign mac_lost  = ~mac_up_seen & ~write_ack_q & ~discard_q;
   assign open_next = (open_q | wr_fire) & ~msg_fire;
   assign clear     = (mac_lost & ~open_next) | (discard_q & msg_fire);
 
   // Advance the pointers
   assign msg_write_next = msg_write_q + 5'd1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!clocked_rst_n) begin
       free_q <= 8'd0;
     end else begin
       free_q <= free_next;
@@ -151,14 +157,15 @@ module egress_write (
 
   logic pointer_clk;
 
-  clock_gate u_pointer_gate (.clk(clk), .enable(clear || publish), .test_enable(scan_en), .gated_clk(pointer_clk));
+  clock_gate u_pointer_gate (
+    .clk         (clk),
+    .enable      (clear || publish || !clocked_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (pointer_clk)
+  );
 
-  always_ff @(posedge pointer_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      base_q         <= '0;
-      msg_write_q    <= '0;
-      msg_write_gray <= '0;
-    end else if (clear) begin
+  always_ff @(posedge pointer_clk) begin
+    if (!clocked_rst_n || clear) begin
       base_q         <= '0;
       msg_write_q    <= '0;
       msg_write_gray <= '0;
@@ -188,26 +195,45 @@ module egress_write (
     assign entry_bytes[k] = entry_q;
   end
 
-  // Track the message in progress and the reset handshake
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      open_q     <= 1'b0;
-      discard_q  <= 1'b0;
-      core_up_q  <= 1'b0;
-      core_ack_q <= 1'b1;
+  // Track the message in progress
+  always_ff @(posedge clk) begin
+    if (!clocked_rst_n) begin
+      open_q    <= 1'b0;
+      discard_q <= 1'b0;
     end else begin
       open_q <= open_next & ~clear;
       if (clear) begin
-        discard_q  <= 1'b0;
-        core_ack_q <= 1'b1;
+        discard_q <= 1'b0;
       end else if (mac_lost) begin
         discard_q <= 1'b1;
-      end else if (core_ack_q && mac_up_seen) begin
-        core_ack_q <= 1'b0;
       end
-      if (mac_ack_seen) begin
-        core_up_q <= 1'b1;
-      end
+    end
+  end
+
+  // Run the reset handshake
+  assign up_next  = write_up_q | mac_ack_seen;
+  assign ack_next = clear | (write_ack_q & ~mac_up_seen);
+
+  always_ff @(posedge clk) begin
+    if (!clocked_rst_n) begin
+      write_up_q  <= 1'b0;
+      write_ack_q <= 1'b1;
+    end else begin
+      write_up_q  <= up_next;
+      write_ack_q <= ack_next;
+    end
+  end
+
+  // Copy the flags for the mac side, cleared at once
+  // A core reset must reach the mac side before anything that the write side still publishes in the
+  // cycles before its own clear, so the mac side starts none of it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_up_q  <= 1'b0;
+      core_ack_q <= 1'b1;
+    end else begin
+      core_up_q  <= up_next;
+      core_ack_q <= ack_next;
     end
   end
 
@@ -220,12 +246,12 @@ module egress_write (
   // when the flag is high at both. A check within one edge waits for the synchronized reset instead,
   // because the first edge of a reset that is low at power-up still samples the start state.
   gray_write_step: assert property (@(posedge clk)
-    ($past(core_up_q) && core_up_q && !$past(clear)) !== 1'b1
+    ($past(write_up_q) && write_up_q && !$past(clear)) !== 1'b1
     || $countones(msg_write_gray ^ $past(msg_write_gray)) <= 1);
 
   /* verilator lint_off SYNCASYNCNET */
   beat_within_space: assert property (@(posedge clk)
-    (rst_n && buffer_we && mac_up_seen) !== 1'b1 || 8'(base_q + {1'b0, wr_index} - beat_read_q) < 8'd128);
+    (clocked_rst_n && buffer_we && mac_up_seen) !== 1'b1 || 8'(base_q + {1'b0, wr_index} - beat_read_q) < 8'd128);
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -88,7 +88,7 @@ module egress_writer (
   assign collection_clear = (starting && message_drop) || message_done;
 
   // Step the message through collection, allocation and drain
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase_q <= COLLECT;
       patch_q <= 1'b0;
@@ -163,13 +163,13 @@ module egress_writer (
   end
 
   // Check that the drain never meets a full buffer after the space check
-  // Every check waits for the synchronized reset to release. A reset that is already low at power-up
-  // clears the control flops only at the first edge, whose sampled state is still the start state.
+  // Every check waits until the reset has been released for three edges. From power-up the reset's own
+  // flops hold their start state for two edges, and the control flops clear only at the third.
   /* verilator lint_off SYNCASYNCNET */
-  drain_write_ready: assert property (@(posedge clk) (rst_n && !collect && wr_valid) !== 1'b1 || wr_ready);
-  drain_message_ready: assert property (@(posedge clk) (rst_n && (phase_q == DRAIN) && beat_final) !== 1'b1 || msg_ready);
-  final_beat_at_last: assert property (@(posedge clk) (rst_n && !collect && beat_valid && beat_final) !== 1'b1 || (beat_index == last_beat));
-  root_last_index: assert property (@(posedge clk) (rst_n && item_take && root_beat && message_end) !== 1'b1 || ({6'd0, item_index} == ((item_root_bytes - 9'd1) >> 5)));
+  drain_write_ready: assert property (@(posedge clk) (rst_n && $past(rst_n) && $past(rst_n, 2) && !collect && wr_valid) !== 1'b1 || wr_ready);
+  drain_message_ready: assert property (@(posedge clk) (rst_n && $past(rst_n) && $past(rst_n, 2) && (phase_q == DRAIN) && beat_final) !== 1'b1 || msg_ready);
+  final_beat_at_last: assert property (@(posedge clk) (rst_n && $past(rst_n) && $past(rst_n, 2) && !collect && beat_valid && beat_final) !== 1'b1 || (beat_index == last_beat));
+  root_last_index: assert property (@(posedge clk) (rst_n && $past(rst_n) && $past(rst_n, 2) && item_take && root_beat && message_end) !== 1'b1 || ({6'd0, item_index} == ((item_root_bytes - 9'd1) >> 5)));
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

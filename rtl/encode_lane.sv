@@ -3,6 +3,7 @@
 module encode_lane (
   input  logic         core_clk,
   input  logic         core_rst_n,
+  input  logic         core_clocked_rst_n,
   input  logic         mac_clk,
   input  logic         mac_rst_n,
   input  logic         scan_en,
@@ -51,7 +52,7 @@ module encode_lane (
 
   lane_queue u_queue (
     .clk                (core_clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (core_clocked_rst_n),
     .scan_en            (scan_en),
     .lane_enable        (lane_enable),
     .in_valid           (beat_valid),
@@ -110,7 +111,7 @@ module encode_lane (
 
   template_directory u_directory (
     .clk               (core_clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (core_clocked_rst_n),
     .scan_en           (scan_en),
     .lookup_index      (lookup_index),
     .lookup_valid      (lookup_valid),
@@ -150,7 +151,7 @@ module encode_lane (
 
   config_unit u_config (
     .clk               (core_clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (core_clocked_rst_n),
     .scan_en           (scan_en),
     .command_valid     (command_valid),
     .command_data      (scan_data),
@@ -201,7 +202,7 @@ module encode_lane (
 
   descriptor_fetch u_fetch (
     .clk               (core_clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (core_clocked_rst_n),
     .scan_en           (scan_en),
     .header_valid      (header_valid),
     .header_pop        (header_pop),
@@ -256,7 +257,7 @@ module encode_lane (
   // Session table
   session_table u_sessions (
     .clk            (core_clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (core_clocked_rst_n),
     .read_valid     (session_read),
     .read_session   (session_index),
     .seed_valid     (seed_valid),
@@ -286,7 +287,7 @@ module encode_lane (
 
   select u_select (
     .clk                (core_clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (core_clocked_rst_n),
     .scan_en            (scan_en),
     .stall              (stall),
     .row_valid          (row_valid),
@@ -374,7 +375,7 @@ module encode_lane (
 
   assembly u_assembly (
     .clk             (core_clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (core_clocked_rst_n),
     .scan_en         (scan_en),
     .stall           (stall),
     .pass_item       (pass_item),
@@ -422,7 +423,7 @@ module encode_lane (
 
   group_path u_group (
     .clk             (core_clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (core_clocked_rst_n),
     .scan_en         (scan_en),
     .item_valid      (item_valid),
     .item_ready      (item_ready),
@@ -448,26 +449,27 @@ module encode_lane (
 
   // Egress buffer and clock crossing
   egress_buffer u_egress (
-    .core_clk    (core_clk),
-    .core_rst_n  (core_rst_n),
-    .mac_clk     (mac_clk),
-    .mac_rst_n   (mac_rst_n),
-    .scan_en     (scan_en),
-    .wr_valid    (wr_valid),
-    .wr_ready    (wr_ready),
-    .wr_index    (wr_index),
-    .wr_data     (wr_data),
-    .wr_mask     (wr_mask),
-    .msg_valid   (msg_valid),
-    .msg_ready   (msg_ready),
-    .msg_drop    (msg_drop),
-    .msg_bytes   (msg_bytes),
-    .lane_enable (lane_enable),
-    .eg_tvalid   (eg_tvalid),
-    .eg_tready   (eg_tready),
-    .eg_tdata    (eg_tdata),
-    .eg_tkeep    (eg_tkeep),
-    .eg_tlast    (eg_tlast)
+    .core_clk           (core_clk),
+    .core_rst_n         (core_rst_n),
+    .core_clocked_rst_n (core_clocked_rst_n),
+    .mac_clk            (mac_clk),
+    .mac_rst_n          (mac_rst_n),
+    .scan_en            (scan_en),
+    .wr_valid           (wr_valid),
+    .wr_ready           (wr_ready),
+    .wr_index           (wr_index),
+    .wr_data            (wr_data),
+    .wr_mask            (wr_mask),
+    .msg_valid          (msg_valid),
+    .msg_ready          (msg_ready),
+    .msg_drop           (msg_drop),
+    .msg_bytes          (msg_bytes),
+    .lane_enable        (lane_enable),
+    .eg_tvalid          (eg_tvalid),
+    .eg_tready          (eg_tready),
+    .eg_tdata           (eg_tdata),
+    .eg_tkeep           (eg_tkeep),
+    .eg_tlast           (eg_tlast)
   );
 
 endmodule

@@ -50,7 +50,7 @@ module group_drain (
   assign take_header = run_q && header_due_q;
   assign take_entry = run_q && !header_due_q && entry_left_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       run_q <= 1'b0;
       header_due_q <= 1'b0;
@@ -70,10 +70,10 @@ module group_drain (
   logic header_clk;
   logic entry_clk;
 
-  clock_gate u_header_gate (.clk(clk), .enable(prepare || take_header), .test_enable(scan_en), .gated_clk(header_clk));
-  clock_gate u_entry_gate (.clk(clk), .enable(prepare || take_entry), .test_enable(scan_en), .gated_clk(entry_clk));
+  clock_gate u_header_gate (.clk(clk), .enable(prepare || take_header || !rst_n), .test_enable(scan_en), .gated_clk(header_clk));
+  clock_gate u_entry_gate (.clk(clk), .enable(prepare || take_entry || !rst_n), .test_enable(scan_en), .gated_clk(entry_clk));
 
-  always_ff @(posedge header_clk or negedge rst_n) begin
+  always_ff @(posedge header_clk) begin
     if (!rst_n) begin
       header_q <= '0;
       due_q <= 9'h1ff;
@@ -86,7 +86,7 @@ module group_drain (
     end
   end
 
-  always_ff @(posedge entry_clk or negedge rst_n) begin
+  always_ff @(posedge entry_clk) begin
     if (!rst_n) begin
       entry_q <= '0;
       entry_left_q <= 1'b0;
@@ -108,7 +108,7 @@ module group_drain (
   logic       fetch_flush_q;
   logic [2:0] fetch_instance_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       fetch_valid_q <= 1'b0;
       fetch_header_q <= 1'b0;
@@ -170,7 +170,7 @@ module group_drain (
   logic        place_cross_q;
   logic        place_nonempty_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       place_valid_q <= 1'b0;
       place_flush_q <= 1'b0;
@@ -202,9 +202,9 @@ module group_drain (
   // Check the running byte count against the allocator: headers against the offsets seen at
   // collection, the end against the sum of count times block length, once out of reset
   /* verilator lint_off SYNCASYNCNET */
-  header_at_offset: assert property (@(posedge clk) (rst_n && fetch_valid_q && fetch_header_q) !== 1'b1 || (byte_q == header_offset[fetch_instance_q]));
-  flush_at_total: assert property (@(posedge clk) (rst_n && fetch_valid_q && fetch_flush_q) !== 1'b1 || (byte_q == {1'b0, message_bytes}));
-  length_in_range: assert property (@(posedge clk) (rst_n && fetch_valid_q) !== 1'b1 || (length <= 6'd32));
+  header_at_offset: assert property (@(posedge clk) (rst_n && $past(rst_n) && $past(rst_n, 2) && fetch_valid_q && fetch_header_q) !== 1'b1 || (byte_q == header_offset[fetch_instance_q]));
+  flush_at_total: assert property (@(posedge clk) (rst_n && $past(rst_n) && $past(rst_n, 2) && fetch_valid_q && fetch_flush_q) !== 1'b1 || (byte_q == {1'b0, message_bytes}));
+  length_in_range: assert property (@(posedge clk) (rst_n && $past(rst_n) && $past(rst_n, 2) && fetch_valid_q) !== 1'b1 || (length <= 6'd32));
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -98,7 +98,7 @@ module lane_queue (
 
     assign entries[slot] = data_q;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk) begin
       if (!rst_n) begin
         last_q[slot] <= 1'b0;
       end else if (entry_write) begin
@@ -111,7 +111,7 @@ module lane_queue (
   assign write_ptr_next = write_ptr_q + {3'b0, write};
   assign head_ptr_next  = head_ptr_q + release_count;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_ptr_q <= '0;
       head_ptr_q  <= '0;
@@ -193,7 +193,7 @@ module lane_queue (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       header_count_q <= '0;
       header_any_q   <= '0;

@@ -70,13 +70,13 @@ module offset_allocator (
   logic type_clk;
   logic root_clk;
 
-  clock_gate u_open_gate (.clk(clk), .enable(clear || open_accept), .test_enable(scan_en), .gated_clk(open_clk));
-  clock_gate u_entry_gate (.clk(clk), .enable(clear || entry_write), .test_enable(scan_en), .gated_clk(entry_clk));
+  clock_gate u_open_gate (.clk(clk), .enable(clear || open_accept || !rst_n), .test_enable(scan_en), .gated_clk(open_clk));
+  clock_gate u_entry_gate (.clk(clk), .enable(clear || entry_write || !rst_n), .test_enable(scan_en), .gated_clk(entry_clk));
   clock_gate u_type_gate (.clk(clk), .enable(open_accept), .test_enable(scan_en), .gated_clk(type_clk));
   clock_gate u_root_gate (.clk(clk), .enable(grouped_offer), .test_enable(scan_en), .gated_clk(root_clk));
 
   // Open an instance
-  always_ff @(posedge open_clk or negedge rst_n) begin
+  always_ff @(posedge open_clk) begin
     if (!rst_n) begin
       current_q <= '0;
       instance_type_q <= '0;
@@ -100,7 +100,7 @@ module offset_allocator (
   end
 
   // Count entries
-  always_ff @(posedge entry_clk or negedge rst_n) begin
+  always_ff @(posedge entry_clk) begin
     if (!rst_n) begin
       entry_total_q <= '0;
       count_q <= '0;
@@ -118,7 +118,7 @@ module offset_allocator (
   end
 
   // Note a count over a limit
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       over_count_q <= 1'b0;
     end else if (clear) begin
@@ -169,7 +169,7 @@ module offset_allocator (
   // Step one stage a cycle after the last count
   logic [4:0] stage_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_q <= '0;
     end else begin
@@ -255,7 +255,7 @@ module offset_allocator (
   assign message_drop = drop_q;
 
   // Keep the running byte count in record order for the drain's check
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       running_q <= '0;
     end else if (clear) begin
@@ -271,9 +271,9 @@ module offset_allocator (
 
   // Check the collected state once out of reset
   /* verilator lint_off SYNCASYNCNET */
-  block_in_range: assert property (@(posedge clk) (rst_n && open_take) !== 1'b1 || (item_block <= 6'd32));
-  block_matches_type: assert property (@(posedge clk) (rst_n && entry_write) !== 1'b1 || (item_block == type_block_q[item_group]));
-  single_item_a_cycle: assert property (@(posedge clk) (rst_n && open_take && entry_take) !== 1'b1);
+  block_in_range: assert property (@(posedge clk) (rst_n && $past(rst_n) && $past(rst_n, 2) && open_take) !== 1'b1 || (item_block <= 6'd32));
+  block_matches_type: assert property (@(posedge clk) (rst_n && $past(rst_n) && $past(rst_n, 2) && entry_write) !== 1'b1 || (item_block == type_block_q[item_group]));
+  single_item_a_cycle: assert property (@(posedge clk) (rst_n && $past(rst_n) && $past(rst_n, 2) && open_take && entry_take) !== 1'b1);
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

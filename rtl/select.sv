@@ -227,7 +227,7 @@ module select (
 
   // Release beats a cycle after their token passes, which keeps the head pointer off the pass decision.
   // The pass decision counts slots from the record's own base, so it never reads the late head.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       release_root_q <= 1'b0;
       release_one_q  <= 1'b0;
@@ -251,7 +251,7 @@ module select (
   assign item_last      = kind_q == KIND_ROOT ? last_root_q && (!grouped_q || status.root_ended) : last_q;
 
   // Register the token (L4)
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_q <= 1'b0;
     end else if (load) begin

@@ -37,7 +37,7 @@ module session_table (
   logic [63:0] current;
 
   // Register the operation with the read address (L2)
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_q <= 1'b0;
       seed_q <= 1'b0;
@@ -96,7 +96,7 @@ module session_table (
   endfunction
 
   // Resolve the value (L3)
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage3_valid_q <= 1'b0;
     end else begin
@@ -115,7 +115,7 @@ module session_table (
   assign sequence_value = stage3_value_q;
 
   // Hold pending writes through L4 to L7, writing the table on entry to L7
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid_q <= '0;
     end else begin

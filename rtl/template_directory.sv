@@ -67,7 +67,7 @@ module template_directory (
   end
 
   // Register the entries to clear, which are cleared at the next edge
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       invalidate_q <= 1'b0;
     end else begin
@@ -88,7 +88,12 @@ module template_directory (
   // own for each entry would add 64 gate clock pins, which toggle on every cycle.
   logic valid_clk;
 
-  clock_gate u_valid_gate (.clk(clk), .enable(write_enable || invalidate_q), .test_enable(scan_en), .gated_clk(valid_clk));
+  clock_gate u_valid_gate (
+    .clk         (clk),
+    .enable      (write_enable || invalidate_q || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (valid_clk)
+  );
 
   // Write each entry's fields under a gate of its own
   for (genvar t = 0; t < 64; t++) begin : g_entry
@@ -111,7 +116,7 @@ module template_directory (
     end
 
     // a write takes precedence over a clear in the same cycle
-    always_ff @(posedge valid_clk or negedge rst_n) begin
+    always_ff @(posedge valid_clk) begin
       if (!rst_n) begin
         valid_q[t] <= 1'b0;
       end else if (write_hit) begin
