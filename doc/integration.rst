@@ -473,7 +473,7 @@ command inputs,        ignored while ``cmd_tready`` is     ignored while ``cmd_t
 ``scan_out``           low                                 low
 =====================  ==================================  ==================================
 
-After a ``core_clk`` reset alone, the lanes open about 8 core cycles after
+After a ``core_clk`` reset alone, the lanes open about 9 core cycles after
 the port is released if the egress is idle. Otherwise they wait until the
 message that the egress had started has left, however long ``eg_tready``
 holds it. After a ``mac_clk`` reset alone, or both resets, an idle lane opens

@@ -441,22 +441,22 @@ which gives up to 8.96 ns.
 Resets
 ------
 
-Each clock domain has its own reset. ``core_rst_n`` and ``mac_rst_n`` are
-released through a two-flop synchronizer of their own domain, so the
-domain's logic leaves reset at the second edge of its clock after the port
-rises. While ``test_mode`` is 1 both synchronized resets are held released.
-A reset clears every control register of its domain. Data registers and
-memories have no reset.
+Each clock domain has its own reset, released through a synchronizer of its
+own domain. The ``mac_clk`` logic leaves reset at the second ``mac_clk``
+edge after ``mac_rst_n`` rises, and the core logic at the third ``core_clk``
+edge after ``core_rst_n`` rises. While ``test_mode`` is 1 both synchronized
+resets are held released. A reset clears every control register of its
+domain. Data registers and memories have no reset.
 
 ``mac_rst_n`` acts at once when asserted. ``core_rst_n`` acts at once only
 on ``cmd_tready`` and on the handshake flags ``core_up`` and ``core_ack``.
-The rest of the core logic clears at the third ``core_clk`` edge after the
+The rest of the core logic clears at the fourth ``core_clk`` edge after the
 port falls, through a second synchronized reset that is asserted at clock
 edges only and released at the same edge as the first. Its registers drive
 the write pins of the egress buffer, the message lengths, the session table
 and the descriptor store, whose contents outlive the reset, so a reset
 asserted between two edges must not change those pins before the next edge.
-Until the third edge the core logic runs on with the command port closed.
+Until the fourth edge the core logic runs on with the command port closed.
 
 At power-up you must assert both resets, each for at least the minimum
 length below, with both clocks running. They can be released in either
@@ -503,7 +503,7 @@ Reset of core_clk alone
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 #. ``core_up`` falls at once. The core logic of every lane, including the
-   egress write base and the message write pointer, clears at the third
+   egress write base and the message write pointer, clears at the fourth
    ``core_clk`` edge. Until then it can still write beats into its own free
    space and publish messages.
 #. The ``mac_clk`` side sees ``core_up`` low after two stages and from then
@@ -522,7 +522,7 @@ Reset of core_clk alone
    ``mac_ack``.
 
 Messages published but not started are lost, as are the records in the
-lanes. With an idle egress the lane opens about 8 core cycles after the
+lanes. With an idle egress the lane opens about 9 core cycles after the
 port is released. Otherwise it waits for the started message to leave,
 however long ``eg_tready`` holds it.
 
@@ -568,10 +568,10 @@ the old ``core_up`` at up to three ``mac_clk`` edges after the reset is
 asserted (two synchronizer stages and one edge for a first stage that
 resolves late), so ``mac_ack`` can fall as late as 3 x 1.28 = 3.84 ns
 after it. The core side's synchronizer is held clear in reset and first
-samples ``mac_ack`` at the third ``core_clk`` edge after the port is
-released, more than ``L`` + 2 ns after the assertion for a reset of length
+samples ``mac_ack`` at the fourth ``core_clk`` edge after the port is
+released, more than ``L`` + 3 ns after the assertion for a reset of length
 ``L``. That sample must see the withdrawn acknowledgement, so ``L`` > 3.84
-- 2.00 = 1.84 ns. The mirror case for a mac reset needs ``L`` > 3.00 - 2.56
+- 3.00 = 0.84 ns. The mirror case for a mac reset needs ``L`` > 3.00 - 2.56
 = 0.44 ns.
 
 Each reset must therefore be held for at least 4 cycles of ``mac_clk``
@@ -697,7 +697,7 @@ fed one tree level higher and clocked about one buffer stage ahead of its
 registers, which spares hold delay on its inputs. The others share their
 registers' latency.
 
-Every flop is on a scan chain except the two reset synchronizer flops that
+Every flop is on a scan chain except the four reset synchronizer flops that
 the reset ports clear. The 42 chains (40 on ``core_clk``, 2 on ``mac_clk``)
 never mix the clocks and hold at most 800 flops each. The scan flops have only an inverted output, so
 each chain inverts at every stage. Asynchronous-reset flops take a scan mux

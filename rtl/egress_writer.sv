@@ -163,13 +163,13 @@ module egress_writer (
   end
 
   // Check that the drain never meets a full buffer after the space check
-  // Every check waits until the reset has been released for three edges. From power-up the reset's own
-  // flops hold their start state for two edges, and the control flops clear only at the third.
+  // Every check waits until the reset has been released for four edges. From power-up the reset's own
+  // flops hold their start state for three edges, and the control flops clear only at the fourth.
   /* verilator lint_off SYNCASYNCNET */
-  drain_write_ready: assert property (@(posedge clk) (rst_n && $past(rst_n) && $past(rst_n, 2) && !collect && wr_valid) !== 1'b1 || wr_ready);
-  drain_message_ready: assert property (@(posedge clk) (rst_n && $past(rst_n) && $past(rst_n, 2) && (phase_q == DRAIN) && beat_final) !== 1'b1 || msg_ready);
-  final_beat_at_last: assert property (@(posedge clk) (rst_n && $past(rst_n) && $past(rst_n, 2) && !collect && beat_valid && beat_final) !== 1'b1 || (beat_index == last_beat));
-  root_last_index: assert property (@(posedge clk) (rst_n && $past(rst_n) && $past(rst_n, 2) && item_take && root_beat && message_end) !== 1'b1 || ({6'd0, item_index} == ((item_root_bytes - 9'd1) >> 5)));
+  drain_write_ready: assert property (@(posedge clk) (rst_n && $past(rst_n) && $past(rst_n, 2) && $past(rst_n, 3) && !collect && wr_valid) !== 1'b1 || wr_ready);
+  drain_message_ready: assert property (@(posedge clk) (rst_n && $past(rst_n) && $past(rst_n, 2) && $past(rst_n, 3) && (phase_q == DRAIN) && beat_final) !== 1'b1 || msg_ready);
+  final_beat_at_last: assert property (@(posedge clk) (rst_n && $past(rst_n) && $past(rst_n, 2) && $past(rst_n, 3) && !collect && beat_valid && beat_final) !== 1'b1 || (beat_index == last_beat));
+  root_last_index: assert property (@(posedge clk) (rst_n && $past(rst_n) && $past(rst_n, 2) && $past(rst_n, 3) && item_take && root_beat && message_end) !== 1'b1 || ({6'd0, item_index} == ((item_root_bytes - 9'd1) >> 5)));
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

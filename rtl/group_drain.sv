@@ -202,9 +202,9 @@ module group_drain (
   // Check the running byte count against the allocator: headers against the offsets seen at
   // collection, the end against the sum of count times block length, once out of reset
   /* verilator lint_off SYNCASYNCNET */
-  header_at_offset: assert property (@(posedge clk) (rst_n && $past(rst_n) && $past(rst_n, 2) && fetch_valid_q && fetch_header_q) !== 1'b1 || (byte_q == header_offset[fetch_instance_q]));
-  flush_at_total: assert property (@(posedge clk) (rst_n && $past(rst_n) && $past(rst_n, 2) && fetch_valid_q && fetch_flush_q) !== 1'b1 || (byte_q == {1'b0, message_bytes}));
-  length_in_range: assert property (@(posedge clk) (rst_n && $past(rst_n) && $past(rst_n, 2) && fetch_valid_q) !== 1'b1 || (length <= 6'd32));
+  header_at_offset: assert property (@(posedge clk) (rst_n && $past(rst_n) && $past(rst_n, 2) && $past(rst_n, 3) && fetch_valid_q && fetch_header_q) !== 1'b1 || (byte_q == header_offset[fetch_instance_q]));
+  flush_at_total: assert property (@(posedge clk) (rst_n && $past(rst_n) && $past(rst_n, 2) && $past(rst_n, 3) && fetch_valid_q && fetch_flush_q) !== 1'b1 || (byte_q == {1'b0, message_bytes}));
+  length_in_range: assert property (@(posedge clk) (rst_n && $past(rst_n) && $past(rst_n, 2) && $past(rst_n, 3) && fetch_valid_q) !== 1'b1 || (length <= 6'd32));
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

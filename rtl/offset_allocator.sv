@@ -271,9 +271,9 @@ module offset_allocator (
 
   // Check the collected state once out of reset
   /* verilator lint_off SYNCASYNCNET */
-  block_in_range: assert property (@(posedge clk) (rst_n && $past(rst_n) && $past(rst_n, 2) && open_take) !== 1'b1 || (item_block <= 6'd32));
-  block_matches_type: assert property (@(posedge clk) (rst_n && $past(rst_n) && $past(rst_n, 2) && entry_write) !== 1'b1 || (item_block == type_block_q[item_group]));
-  single_item_a_cycle: assert property (@(posedge clk) (rst_n && $past(rst_n) && $past(rst_n, 2) && open_take && entry_take) !== 1'b1);
+  block_in_range: assert property (@(posedge clk) (rst_n && $past(rst_n) && $past(rst_n, 2) && $past(rst_n, 3) && open_take) !== 1'b1 || (item_block <= 6'd32));
+  block_matches_type: assert property (@(posedge clk) (rst_n && $past(rst_n) && $past(rst_n, 2) && $past(rst_n, 3) && entry_write) !== 1'b1 || (item_block == type_block_q[item_group]));
+  single_item_a_cycle: assert property (@(posedge clk) (rst_n && $past(rst_n) && $past(rst_n, 2) && $past(rst_n, 3) && open_take && entry_take) !== 1'b1);
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

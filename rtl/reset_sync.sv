@@ -10,40 +10,42 @@ module reset_sync #(
   output logic rst_clocked_n
 );
 
-  logic sample_q;
+  logic first_q;
   logic second_q;
 
-  // Sample the port
-  /* verilator lint_off SYNCASYNCNET */
-  always_ff @(posedge clk) begin
-    sample_q <= rst_in_n;
-  end
-
   // Assert at once, release after two edges
+  /* verilator lint_off SYNCASYNCNET */
   always_ff @(posedge clk or negedge rst_in_n) begin
     if (!rst_in_n) begin
+      first_q  <= 1'b0;
       second_q <= 1'b0;
     end else begin
-      second_q <= sample_q;
+      first_q  <= 1'b1;
+      second_q <= first_q;
     end
   end
-  /* verilator lint_on SYNCASYNCNET */
 
-  // Hold the reset released in test mode so that scan shift cannot reset the design
-  assign rst_out_n = second_q | test_mode;
-
-  // Assert and release at clock edges only
-  // The clocked reset takes the same sample as the immediate one, so both are released at the same edge.
+  // Hold the resets released in test mode so that scan shift cannot reset the design
   if (CLOCKED_OUTPUT) begin : g_clocked
+    logic sample_q;
+    logic middle_q;
     logic clocked_q;
 
+    // Assert and release at clock edges only
     always_ff @(posedge clk) begin
-      clocked_q <= sample_q;
+      sample_q  <= rst_in_n;
+      middle_q  <= sample_q;
+      clocked_q <= middle_q;
     end
 
+    // Release both resets at the third chain's edge, which never comes before the second flop's.
+    // The second flop's output may be late to settle only while the third chain still holds the reset.
+    assign rst_out_n     = (second_q & clocked_q) | test_mode;
     assign rst_clocked_n = clocked_q | test_mode;
-  end else begin : g_no_clocked
+  end else begin : g_immediate
+    assign rst_out_n     = second_q | test_mode;
     assign rst_clocked_n = 1'b1;
   end
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule
