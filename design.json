@@ -16,6 +16,7 @@
     "rtl/encode_lane.sv",
     "rtl/group_drain.sv",
     "rtl/group_path.sv",
+    "rtl/header_writer.sv",
     "rtl/lane_queue.sv",
     "rtl/offset_allocator.sv",
     "rtl/order_encoder.sv",

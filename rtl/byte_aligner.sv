@@ -9,7 +9,6 @@ module byte_aligner (
   input  logic         place_valid,
   input  logic         place_flush,
   input  logic         place_header,
-  input  logic [31:0]  place_word,
   input  logic [255:0] staging_data,
   input  logic [4:0]   place_offset,
   input  logic         place_fresh,
@@ -37,7 +36,7 @@ module byte_aligner (
   logic [5:0][255:0] rotation;
   logic [255:0]      rotated;
 
-  assign rotation[0] = place_header ? {224'd0, place_word} : staging_data;
+  assign rotation[0] = place_header ? 256'd0 : staging_data;
 
   for (genvar level = 0; level < 5; level++) begin : g_rotate
     localparam int SHIFT = 8 << level;
@@ -55,6 +54,14 @@ module byte_aligner (
   assign upper_bits = expand_bytes(upper_bytes);
   assign merged = acc_q | (rotated & upper_bits);
 
+  // Mark the header bytes, which the header writer has written, to keep them out of the write
+  logic [63:0] header_shift;
+  logic [31:0] header_bytes;
+  logic [31:0] held_q;
+
+  assign header_shift = {32'd0, 32'h0000_000f} << place_offset;
+  assign header_bytes = place_header ? (header_shift[31:0] | header_shift[63:32]) : 32'd0;
+
   // Hold the open beat
   logic acc_clk;
   logic beat_clk;
@@ -67,10 +74,13 @@ module byte_aligner (
   always_ff @(posedge acc_clk) begin
     if (prepare) begin
       acc_q <= '0;
+      held_q <= '0;
     end else if (advance) begin
       acc_q <= rotated & ~upper_bits;
+      held_q <= header_bytes & ~upper_bytes;
     end else begin
       acc_q <= acc_q | rotated;
+      held_q <= held_q | header_bytes;
     end
   end
 
@@ -115,7 +125,7 @@ module byte_aligner (
   always_ff @(posedge out_clk) begin
     out_index_q <= beat_q;
     out_data_q <= place_flush ? acc_q : merged;
-    out_mask_q <= place_flush ? (low_bytes & end_bytes) : low_bytes;
+    out_mask_q <= place_flush ? (low_bytes & end_bytes & ~held_q) : (low_bytes & ~held_q & ~(header_bytes & upper_bytes));
   end
 
   assign beat_valid = out_valid_q;

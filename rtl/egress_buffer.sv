@@ -10,6 +10,7 @@ module egress_buffer (
   input  logic         wr_valid,
   output logic         wr_ready,
   input  logic [6:0]   wr_index,
+  input  logic         wr_split,
   input  logic [255:0] wr_data,
   input  logic [31:0]  wr_mask,
   input  logic         msg_valid,
@@ -27,6 +28,7 @@ module egress_buffer (
 
   logic              buffer_we;
   logic [6:0]        buffer_waddr;
+  logic [6:0]        buffer_waddr_before;
   logic              buffer_re;
   logic [6:0]        buffer_raddr;
   logic [255:0]      buffer_rdata;
@@ -70,12 +72,17 @@ module egress_buffer (
     assign buffer_wmask[i] = wr_mask[i/8];
   end
 
+  // Write banks 1 to 3 one beat lower for a split write
+  // A group header that crosses a beat boundary ends in bytes 0 to 2 of the later beat, which bank 0
+  // holds, so the write index names that beat and the banks above it take the one before.
+  assign buffer_waddr_before = buffer_waddr - {6'd0, wr_split};
+
   // Beat store, 64 bits a macro
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     regfile_128x64 u_regfile (
       .wclk  (core_clk),
       .we    (buffer_we),
-      .waddr (buffer_waddr),
+      .waddr (bank == 0 ? buffer_waddr : buffer_waddr_before),
       .wdata (wr_data[64*bank +: 64]),
       .wmask (buffer_wmask[64*bank +: 64]),
       .rclk  (mac_clk),

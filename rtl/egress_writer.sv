@@ -23,6 +23,13 @@ module egress_writer (
   output logic         drain_start,
   output logic         draining,
   output logic         collection_clear,
+  input  logic         header_valid,
+  input  logic [6:0]   header_index,
+  input  logic         header_split,
+  input  logic [255:0] header_data,
+  input  logic [31:0]  header_mask,
+  input  logic         header_busy,
+  output logic         header_take,
   input  logic         beat_valid,
   input  logic         beat_final,
   input  logic [6:0]   beat_index,
@@ -31,6 +38,7 @@ module egress_writer (
   output logic         wr_valid,
   input  logic         wr_ready,
   output logic [6:0]   wr_index,
+  output logic         wr_split,
   output logic [255:0] wr_data,
   output logic [31:0]  wr_mask,
   output logic         msg_valid,
@@ -72,6 +80,14 @@ module egress_writer (
   assign last_take = group_offer && item_last && (!root_beat || wr_ready);
   assign grouped_offer = group_offer;
 
+  // Give the write port to a waiting group header
+  // Root beats come ahead of every group item of their message and the drain starts only after the
+  // last header, so only a dropped message's space check can meet a header, which the drop discards.
+  logic header_port;
+
+  assign header_port = header_valid && !(starting && message_drop);
+  assign header_take = header_port && wr_ready;
+
   // Start the drain only when the whole message fits
   // The last beat and a message entry are checked once, before the drain. Space only grows while
   // this writer waits, so the drain's writes and its message end need no ready afterwards.
@@ -82,7 +98,7 @@ module egress_writer (
   assign root_write = lane_enable && item_valid && root_beat && (!message_end || msg_ready);
   assign root_message = lane_enable && item_valid && message_end && (!root_beat || wr_ready);
   assign drain_prepare = starting;
-  assign drain_start = starting && !message_drop && wr_ready && msg_ready;
+  assign drain_start = starting && !header_busy && !message_drop && wr_ready && msg_ready;
   assign draining = !collect;
   assign message_done = (phase_q == DRAIN) && beat_final;
   assign collection_clear = (starting && message_drop) || message_done;
@@ -121,13 +137,23 @@ module egress_writer (
     end
   end
 
-  // Drive the egress write port: root beats, probe, length patch, aligned beats
+  // Drive the egress write port: root beats, headers, probe, length patch, aligned beats
   logic [255:0] patch_data;
 
   assign patch_data = {243'd0, message_bytes};
 
   always_comb begin
-    if (collect) begin
+    wr_split = 1'b0;
+    if (header_port) begin
+      wr_valid = header_take;
+      wr_index = header_index;
+      wr_split = header_split;
+      wr_data = header_data;
+      wr_mask = header_mask;
+      msg_valid = 1'b0;
+      msg_drop = 1'b0;
+      msg_bytes = message_bytes;
+    end else if (collect) begin
       wr_valid = root_write;
       wr_index = {4'd0, item_index};
       wr_data = item_data;
@@ -169,6 +195,8 @@ module egress_writer (
   drain_write_ready: assert property (@(posedge clk) (rst_n && !collect && wr_valid) !== 1'b1 || wr_ready);
   drain_message_ready: assert property (@(posedge clk) (rst_n && (phase_q == DRAIN) && beat_final) !== 1'b1 || msg_ready);
   final_beat_at_last: assert property (@(posedge clk) (rst_n && !collect && beat_valid && beat_final) !== 1'b1 || (beat_index == last_beat));
+  header_before_drain: assert property (@(posedge clk) (rst_n && (phase_q == DRAIN)) !== 1'b1 || !header_busy);
+  header_apart_from_root: assert property (@(posedge clk) (rst_n && collect && item_valid && root_beat) !== 1'b1 || !header_valid);
   root_last_index: assert property (@(posedge clk) (rst_n && item_take && root_beat && message_end) !== 1'b1 || ({6'd0, item_index} == ((item_root_bytes - 9'd1) >> 5)));
   /* verilator lint_on SYNCASYNCNET */
 

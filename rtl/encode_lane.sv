@@ -413,6 +413,7 @@ module encode_lane (
   logic         wr_valid;
   logic         wr_ready;
   logic [6:0]   wr_index;
+  logic         wr_split;
   logic [255:0] wr_data;
   logic [31:0]  wr_mask;
   logic         msg_valid;
@@ -437,6 +438,7 @@ module encode_lane (
     .wr_valid        (wr_valid),
     .wr_ready        (wr_ready),
     .wr_index        (wr_index),
+    .wr_split        (wr_split),
     .wr_data         (wr_data),
     .wr_mask         (wr_mask),
     .msg_valid       (msg_valid),
@@ -456,6 +458,7 @@ module encode_lane (
     .wr_valid    (wr_valid),
     .wr_ready    (wr_ready),
     .wr_index    (wr_index),
+    .wr_split    (wr_split),
     .wr_data     (wr_data),
     .wr_mask     (wr_mask),
     .msg_valid   (msg_valid),

@@ -9,8 +9,6 @@ module group_drain (
   input  logic [3:0]       instance_total,
   input  logic [8:0]       entry_total,
   input  logic [7:0][8:0]  instance_position,
-  input  logic [7:0][8:0]  instance_count,
-  input  logic [7:0][5:0]  instance_block,
   input  logic [7:0][5:0]  type_block,
   input  logic [8:0]       root_bytes,
   input  logic [7:0][13:0] header_offset,
@@ -21,7 +19,6 @@ module group_drain (
   output logic             place_valid,
   output logic             place_flush,
   output logic             place_header,
-  output logic [31:0]      place_word,
   output logic [4:0]       place_offset,
   output logic             place_fresh,
   output logic             place_cross,
@@ -106,7 +103,6 @@ module group_drain (
   logic       fetch_valid_q;
   logic       fetch_header_q;
   logic       fetch_flush_q;
-  logic [2:0] fetch_instance_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -118,10 +114,6 @@ module group_drain (
       fetch_header_q <= take_header;
       fetch_flush_q <= run_q && !header_due_q && !entry_left_q;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    fetch_instance_q <= header_q[2:0];
   end
 
   // Place every item behind the one before it
@@ -164,7 +156,6 @@ module group_drain (
   logic        place_valid_q;
   logic        place_flush_q;
   logic        place_header_q;
-  logic [31:0] place_word_q;
   logic [4:0]  place_offset_q;
   logic        place_fresh_q;
   logic        place_cross_q;
@@ -183,7 +174,6 @@ module group_drain (
   end
 
   always_ff @(posedge clk) begin
-    place_word_q <= {7'd0, instance_count[fetch_instance_q], 10'd0, instance_block[fetch_instance_q]};
     place_offset_q <= byte_q[4:0];
     place_fresh_q <= fresh;
     place_cross_q <= crossing;
@@ -193,7 +183,6 @@ module group_drain (
   assign place_valid = place_valid_q;
   assign place_flush = place_flush_q;
   assign place_header = place_header_q;
-  assign place_word = place_word_q;
   assign place_offset = place_offset_q;
   assign place_fresh = place_fresh_q;
   assign place_cross = place_cross_q;
@@ -202,7 +191,7 @@ module group_drain (
   // Check the running byte count against the allocator: headers against the offsets seen at
   // collection, the end against the sum of count times block length, once out of reset
   /* verilator lint_off SYNCASYNCNET */
-  header_at_offset: assert property (@(posedge clk) (rst_n && fetch_valid_q && fetch_header_q) !== 1'b1 || (byte_q == header_offset[fetch_instance_q]));
+  header_at_offset: assert property (@(posedge clk) (rst_n && fetch_valid_q && fetch_header_q) !== 1'b1 || (byte_q == header_offset[3'(header_q - 4'd1)]));
   flush_at_total: assert property (@(posedge clk) (rst_n && fetch_valid_q && fetch_flush_q) !== 1'b1 || (byte_q == {1'b0, message_bytes}));
   length_in_range: assert property (@(posedge clk) (rst_n && fetch_valid_q) !== 1'b1 || (length <= 6'd32));
   /* verilator lint_on SYNCASYNCNET */

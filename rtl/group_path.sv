@@ -17,6 +17,7 @@ module group_path (
   output logic         wr_valid,
   input  logic         wr_ready,
   output logic [6:0]   wr_index,
+  output logic         wr_split,
   output logic [255:0] wr_data,
   output logic [31:0]  wr_mask,
   output logic         msg_valid,
@@ -36,6 +37,14 @@ module group_path (
   logic             draining;
   logic             entry_write;
   logic [7:0]       entry_index;
+  logic [7:0]       header_change;
+  logic             header_valid;
+  logic [6:0]       header_index;
+  logic             header_split;
+  logic [255:0]     header_data;
+  logic [31:0]      header_mask;
+  logic             header_busy;
+  logic             header_take;
   logic [3:0]       instance_total;
   logic [8:0]       entry_total;
   logic [7:0][8:0]  instance_position;
@@ -55,7 +64,6 @@ module group_path (
   logic             place_valid;
   logic             place_flush;
   logic             place_header;
-  logic [31:0]      place_word;
   logic [4:0]       place_offset;
   logic             place_fresh;
   logic             place_cross;
@@ -89,6 +97,13 @@ module group_path (
     .drain_start(drain_start),
     .draining(draining),
     .collection_clear(collection_clear),
+    .header_valid(header_valid),
+    .header_index(header_index),
+    .header_split(header_split),
+    .header_data(header_data),
+    .header_mask(header_mask),
+    .header_busy(header_busy),
+    .header_take(header_take),
     .beat_valid(beat_valid),
     .beat_final(beat_final),
     .beat_index(beat_index),
@@ -97,6 +112,7 @@ module group_path (
     .wr_valid(wr_valid),
     .wr_ready(wr_ready),
     .wr_index(wr_index),
+    .wr_split(wr_split),
     .wr_data(wr_data),
     .wr_mask(wr_mask),
     .msg_valid(msg_valid),
@@ -120,6 +136,7 @@ module group_path (
     .clear(collection_clear),
     .entry_write(entry_write),
     .entry_index(entry_index),
+    .header_change(header_change),
     .instance_total(instance_total),
     .entry_total(entry_total),
     .instance_position(instance_position),
@@ -132,6 +149,24 @@ module group_path (
     .message_bytes(message_bytes),
     .last_beat(last_beat),
     .message_drop(message_drop)
+  );
+
+  header_writer u_header_writer (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .clear(collection_clear),
+    .header_change(header_change),
+    .header_offset(header_offset),
+    .instance_count(instance_count),
+    .instance_block(instance_block),
+    .write_take(header_take),
+    .write_valid(header_valid),
+    .write_index(header_index),
+    .write_split(header_split),
+    .write_data(header_data),
+    .write_mask(header_mask),
+    .busy(header_busy)
   );
 
   staging_control u_staging_control (
@@ -158,8 +193,6 @@ module group_path (
     .instance_total(instance_total),
     .entry_total(entry_total),
     .instance_position(instance_position),
-    .instance_count(instance_count),
-    .instance_block(instance_block),
     .type_block(type_block),
     .root_bytes(root_bytes),
     .header_offset(header_offset),
@@ -170,7 +203,6 @@ module group_path (
     .place_valid(place_valid),
     .place_flush(place_flush),
     .place_header(place_header),
-    .place_word(place_word),
     .place_offset(place_offset),
     .place_fresh(place_fresh),
     .place_cross(place_cross),
@@ -186,7 +218,6 @@ module group_path (
     .place_valid(place_valid),
     .place_flush(place_flush),
     .place_header(place_header),
-    .place_word(place_word),
     .staging_data(read_data),
     .place_offset(place_offset),
     .place_fresh(place_fresh),

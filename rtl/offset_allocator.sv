@@ -14,6 +14,7 @@ module offset_allocator (
   input  logic             clear,
   output logic             entry_write,
   output logic [7:0]       entry_index,
+  output logic [7:0]       header_change,
   output logic [3:0]       instance_total,
   output logic [8:0]       entry_total,
   output logic [7:0][8:0]  instance_position,
@@ -62,6 +63,9 @@ module offset_allocator (
   assign open_accept = open_take && !instance_total_q[3];
   assign open_instance = instance_total_q[2:0];
   assign over_count = (open_take && instance_total_q[3]) || (entry_take && entry_open && entry_total_q[8]);
+
+  // Flag the instance whose header changes at this edge
+  assign header_change = (open_accept ? 8'd1 << open_instance : 8'd0) | (entry_write ? entry_match : 8'd0);
 
   // Gate the collection registers by their load events
   // Every group that the clear resets has the clear in its enable.
@@ -254,7 +258,7 @@ module offset_allocator (
   assign last_beat = last_beat_q;
   assign message_drop = drop_q;
 
-  // Keep the running byte count in record order for the drain's check
+  // Keep the running byte count in record order, which places each header
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running_q <= '0;

@@ -22,14 +22,14 @@ MUTANTS = {
     },
     "end_bytes": {
         "file": "rtl/byte_aligner.sv",
-        "line": 99,
+        "line": 109,
         "old": "~(32'hffff_ffff << place_offset)",
         "new": "~(32'hffff_fffb << place_offset)",
         "what": "bit 2 of the end mask constant inverted",
     },
     "produce": {
         "file": "rtl/byte_aligner.sv",
-        "line": 113,
+        "line": 123,
         "old": ".enable(produce)",
         "new": ".enable(1'b1)",
         "what": "the output registers' gate enable held true",

@@ -10,7 +10,6 @@ module aligner_equivalence #(
   input  logic         place_valid,
   input  logic         place_flush,
   input  logic         place_header,
-  input  logic [31:0]  place_word,
   input  logic [255:0] staging_data,
   input  logic [4:0]   place_offset,
   input  logic         place_fresh,
@@ -38,7 +37,6 @@ module aligner_equivalence #(
     .place_valid    (place_valid),
     .place_flush    (place_flush),
     .place_header   (place_header),
-    .place_word     (place_word),
     .staging_data   (staging_data),
     .place_offset   (place_offset),
     .place_fresh    (place_fresh),
@@ -60,7 +58,6 @@ module aligner_equivalence #(
     .place_valid    (place_valid),
     .place_flush    (place_flush),
     .place_header   (place_header),
-    .place_word     (place_word),
     .staging_data   (staging_data),
     .place_offset   (place_offset),
     .place_fresh    (place_fresh),
@@ -83,6 +80,7 @@ module aligner_equivalence #(
   always_comb begin
     if (!started_q) begin
       assume (u_original.acc_q == u_mutant.acc_q);
+      assume (u_original.held_q == u_mutant.held_q);
       assume (u_original.beat_q == u_mutant.beat_q);
       assume (u_original.low_q == u_mutant.low_q);
       assume (u_original.out_valid_q == u_mutant.out_valid_q);
@@ -109,6 +107,7 @@ module aligner_equivalence #(
   // Compare what the egress writer takes: every output while beat_valid is high
   always_comb begin
     assert (u_original.acc_q == u_mutant.acc_q);
+    assert (u_original.held_q == u_mutant.held_q);
     assert (u_original.beat_q == u_mutant.beat_q);
     assert (u_original.low_q == u_mutant.low_q);
     assert (valid_a == valid_b);
