@@ -82,11 +82,9 @@ module egress_writer (
 
   // Give the write port to a waiting group header
   // Root beats come ahead of every group item of their message and the drain starts only after the
-  // last header, so only a dropped message's space check can meet a header, which the drop discards.
-  logic header_port;
-
-  assign header_port = header_valid && !(starting && message_drop);
-  assign header_take = header_port && wr_ready;
+  // last header, so a header meets only the space check, which then waits, or the end of a dropped
+  // message, which needs no write index.
+  assign header_take = header_valid && wr_ready;
 
   // Start the drain only when the whole message fits
   // The last beat and a message entry are checked once, before the drain. Space only grows while
@@ -144,14 +142,14 @@ module egress_writer (
 
   always_comb begin
     wr_split = 1'b0;
-    if (header_port) begin
+    if (header_valid) begin
       wr_valid = header_take;
       wr_index = header_index;
       wr_split = header_split;
       wr_data = header_data;
       wr_mask = header_mask;
-      msg_valid = 1'b0;
-      msg_drop = 1'b0;
+      msg_valid = starting && message_drop;
+      msg_drop = starting && message_drop;
       msg_bytes = message_bytes;
     end else if (collect) begin
       wr_valid = root_write;

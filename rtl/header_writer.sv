@@ -47,49 +47,55 @@ module header_writer (
     end
   end
 
+  // Find the headers that cross a beat, and those past the egress buffer, whose message is dropped
+  logic [7:0] crossing;
+  logic [7:0] beyond;
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      crossing[k] = header_offset[k][4:0] > 5'd28;
+      beyond[k] = header_offset[k] > 14'd4092;
+    end
+  end
+
   // Pick the chosen header's fields
   logic [13:0] offset;
   logic [8:0]  count;
   logic [5:0]  block;
+  logic        in_range;
+  logic        split;
 
   always_comb begin
     offset = '0;
     count = '0;
     block = '0;
+    in_range = 1'b0;
+    split = 1'b0;
     for (int k = 0; k < 8; k++) begin
       if (chosen[k]) begin
         offset = header_offset[k];
         count = instance_count[k];
         block = instance_block[k];
+        in_range = !beyond[k];
+        split = crossing[k];
       end
     end
   end
 
-  // Drop a header past the egress buffer, whose message is discarded anyway
-  logic in_range;
-  logic split;
-
-  assign in_range = offset <= 14'd4092;
-  assign split = offset[4:0] > 5'd28;
-
   // Hold the header until the egress buffer takes it
-  // The word is stored turned by the offset's low two bits, so that a copy in every 4-byte lane
-  // puts each header byte in place and only the mask depends on the whole offset.
-  logic [31:0] word;
-  logic [63:0] word_shift;
-  logic [31:0] word_q;
+  logic [8:0]  count_q;
+  logic [5:0]  block_q;
   logic [4:0]  offset_q;
   logic [6:0]  index_q;
   logic        split_q;
   logic        write_clk;
 
-  assign word = {7'd0, count, 10'd0, block};
-  assign word_shift = {32'd0, word} << {offset[1:0], 3'd0};
 
   clock_gate u_write_gate (.clk(clk), .enable(load), .test_enable(scan_en), .gated_clk(write_clk));
 
   always_ff @(posedge write_clk) begin
-    word_q <= word_shift[31:0] | word_shift[63:32];
+    count_q <= count;
+    block_q <= block;
     offset_q <= offset[4:0];
     index_q <= offset[11:5] + {6'd0, split};
     split_q <= split;
@@ -108,14 +114,18 @@ module header_writer (
   end
 
   // Place the four header bytes, the last ones at the start of the next beat when they cross
+  // The word is turned by the offset's low two bits and copied into every 4-byte lane, which puts
+  // each header byte in place, so that only the mask depends on the whole offset.
+  logic [63:0] word_shift;
   logic [63:0] mask_shift;
 
+  assign word_shift = {32'd0, 7'd0, count_q, 10'd0, block_q} << {offset_q[1:0], 3'd0};
   assign mask_shift = {32'd0, 32'h0000_000f} << offset_q;
 
   assign write_valid = pending_q;
   assign write_index = index_q;
   assign write_split = split_q;
-  assign write_data = {8{word_q}};
+  assign write_data = {8{word_shift[31:0] | word_shift[63:32]}};
   assign write_mask = mask_shift[31:0] | mask_shift[63:32];
   assign busy = pending_q || (dirty_q != 8'd0);
 
