@@ -356,46 +356,85 @@ writes one 128-byte message every 8 cycles.
 
 For a grouped message the offset allocator counts instances and entries as
 they are staged, at the edge that takes each item from L8. The same edge
-writes the n-th counted entry into staging word n. After the last item it
-multiplies each instance's count by its block length, adds the sizes, the
-4-byte headers and the root into the message length, and loads the header
-registers of the drain (length, last beat, drop decision), in five cycles
-against eight allowed. The sum gives the length but not the place of each
-header, because the entries of an outer instance go on after a nested
-instance opens. The drain therefore replays the record order. Each header
-goes before the entry whose index was the entry count when it was opened,
-and each item is placed right behind the one before it. The group type of
-each staging word is kept beside it in flops, and gives the drain the
-entry's block length. One header or entry a cycle passes through a 32-byte
-byte aligner into the egress buffer, after the root beats that the lane
-wrote earlier, and the message length is written into bytes 1:0 of the
-first beat.
+writes the n-th counted entry into staging word n. The message is laid out
+in record order, so the place of an instance header is fixed at the edge
+that counts its open: ``8 + R`` plus the sizes of every item counted before
+it, 4 bytes for a header and the type's block length for an entry. Only
+the header's count changes after that.
+
+The header writer therefore writes the headers into the egress buffer while
+the group beats are still being counted. Each counted open or entry marks
+the header that it changes. The writer takes one marked header a cycle,
+lowest instance first, holds its block length, count and place for one
+cycle, and then writes it. A header marked again while it is held is
+written once more. Because at most one item is counted a cycle, no more
+than one header is marked at a time unless a write waits. A header that
+crosses a beat boundary ends in bytes 0 to 2 of the later beat, which bank
+0 holds, so it is written in one cycle with banks 1 to 3 addressed one beat
+lower than bank 0. A header write waits while its beat (the later one, for
+a crossing header) is not free, which counts as contention. A header that
+would end past byte 4095 is not written, because its message is dropped.
+The root beats of the message are written before its first group item is
+counted, so the two never meet at the write port.
+
+Let ``h`` be the edge that counts the message's last entry or its last
+instance open, whichever is later. A header cannot be written before its
+open is counted, so the bound is taken from the later of the two. Without
+contention the last header write falls at edge ``h + 2``, and from then on
+every header of the message holds its final count, against the 8 cycles
+allowed. A header write that waits for space holds back the headers marked
+behind it, which then follow one a cycle, so contention adds the length of
+the wait and up to seven cycles more.
+
+After the last item the allocator multiplies each instance's count by its
+block length, adds the sizes, the 4-byte headers and the root into the
+message length, and loads the drain's registers (length, last beat, drop
+decision) five cycles later. The drain starts only after every header is
+written. It replays the record order to place the entries. Each header
+keeps 4 bytes before the entry whose index was the entry count when it was
+opened, and each item is placed right behind the one before it. The group
+type of each staging word is kept beside it in flops and gives the drain
+the entry's block length. One header or entry a cycle passes through a
+32-byte byte aligner into the egress buffer, after the root beats that the
+lane wrote earlier. The aligner keeps the byte enables of header bytes off,
+so the drain writes entry bytes only and the header writer's write of each
+header is its last. The message length is written into bytes 1:0 of the
+first beat, which never holds a header.
 
 The group path's timing is exact while the egress buffer has room. Edge
 ``t`` is the edge that takes the message's last item from L8, and ``I``
 and ``N`` are the instances and entries counted, so ignored items do not
 count. The events then fall at the edges below, whatever ``R`` and the
-block lengths are. A record whose grouped message ends in its root part
-has ``I = N = 0``.
+block lengths are.
 
 ==========================  ===================  ====================================
 Event                       Edge                 Note
 ==========================  ===================  ====================================
 last item counted           ``t``                every item is counted at the edge
                                                  that takes it
+last header written         ``h + 2``            ``h`` is at most ``t``, and later
+                                                 ignored items do not move it
 header registers loaded     ``t + 5``
-space check passed          ``t + 6``            the message's last beat and a
-                                                 message entry are free, so the
-                                                 drain never stalls. Each cycle
-                                                 without room adds one to the
-                                                 edges below.
+space check passed          ``t + 6``            every header is written, and the
+                                                 message's last beat and a message
+                                                 entry are free, so the drain never
+                                                 stalls. Each cycle without room
+                                                 adds one to the edges below.
 message over a limit ended  ``t + 6``            ``msg_valid`` with ``msg_drop``,
-                                                 nothing is drained
+                                                 nothing is drained, and a header
+                                                 still waiting is discarded
 length written into beat 0  ``t + 7``
 message published           ``t + 10 + I + N``   the same edge writes the last beat
                                                  if ``I`` is not 0
 next item taken             ``t + 11 + I + N``   at the earliest
 ==========================  ===================  ====================================
+
+A record whose grouped message ends in its root part has ``I = N = 0`` and
+no header. Its edge ``t`` is the edge that takes its last item from L8,
+which is its last root beat unless ignored group beats follow, and it is
+published at ``t + 10`` like any other grouped message. On an idle lane
+with the root beats on consecutive edges that is ``W + 10``, with ``W``
+from the root latency above, for every ``G``.
 
 The space check reads ``wr_ready`` with ``wr_index`` at the message's last
 beat while ``wr_valid`` is low, so the egress buffer must report a beat as
@@ -750,10 +789,14 @@ Gate                                           Enable                           
 ``u_group.u_offset_allocator.u_type_gate``     instance open (block length of each type)   96
 ``u_group.u_offset_allocator.u_entry_gate``    entry write or clear                        162
 ``u_group.u_offset_allocator.u_root_gate``     grouped record offered (root length)        18
-``u_group.u_offset_allocator.g_instance[*]``   open of that instance (position)            144
+``u_group.u_offset_allocator.g_instance[*]``   open of that instance (position, header     368
+                                               place)
+``u_group.u_header_writer.u_write_gate``       header taken for writing (count, block      56
+                                               length, place)
 ``u_group.u_group_drain`` (three gates)        drain prepare, or header, entry or byte     58
                                                take
-``u_group.u_byte_aligner.u_acc_gate``          prepare or a placed word                    512
+``u_group.u_byte_aligner.u_acc_gate``          prepare or a placed word (open beat and     576
+                                               its header bytes)
 ``u_group.u_byte_aligner.u_beat_gate``         prepare or a beat advance                   24
 ``u_group.u_byte_aligner.u_out_gate``          output beat produced                        590
 ``u_egress.u_write.g_entry[*].u_entry_gate``   message published at that length entry      416
@@ -764,7 +807,7 @@ Gate                                           Enable                           
 ``u_egress.u_read.u_output_gate``              output stage load (``mac_clk``)             578
 =============================================  ==========================================  ======
 
-Of the 31,105 flops, 28,592 (91.9%) are behind a gate. The other 2,513
+Of the 31,425 flops, 28,936 (92.1%) are behind a gate. The other 2,489
 load on every clock, must see every edge, or are too few to gate, as
 listed below. ``make clock-gating`` holds every ungated flop of the final
 layout to this table and fails on one that no row names.
@@ -808,7 +851,9 @@ Registers                                              Reason
 ``g_lane[*].u_lane.u_group.u_staging_control.*``       staging read data and read indices, loaded on every clock
 ``g_lane[*].u_lane.u_group.u_group_drain.*``           drain fetch and place stages, loaded on every clock
 ``g_lane[*].u_lane.u_group.u_offset_allocator.*_q*``   stage valid bits and the count overflow flag, loaded on
-                                                       every clock
+                                                       every clock, and the running byte count, too few to gate
+``g_lane[*].u_lane.u_group.u_header_writer.*``         header marks and the write valid flag, loaded on every
+                                                       clock
 ``g_lane[*].u_lane.u_group.u_byte_aligner.out_*``      output valid and final flags, loaded on every clock
 ``g_lane[*].u_lane.u_group.u_egress_writer.*``         writer phase and patch flag, three flops
 ``g_lane[*].u_lane.u_egress.u_write.*``                free count, read pointer copy, open and discard flags
