@@ -1,16 +1,18 @@
 // Byte crossbar (L5, L6)
 
-module byte_crossbar (
+module byte_crossbar #(
+  parameter int SLOTS = 12
+) (
   input  logic                  clk,
   input  logic                  scan_en,
   input  logic                  load_first,
   input  logic                  load_second,
 
-  input  logic [7:0][255:0]     entries,
+  input  logic [SLOTS-1:0][255:0] entries,
   input  logic [255:0]          incoming,
-  input  logic [7:0]            incoming_select,
+  input  logic [SLOTS-1:0]      incoming_select,
   input  logic                  incoming_open,
-  input  logic [7:0][7:0]       slot,
+  input  logic [7:0][SLOTS-1:0] slot,
   input  logic                  missing,
   input  logic [31:0][4:0]      offset,
 
@@ -30,10 +32,10 @@ module byte_crossbar (
     for (int c = 0; c < 8; c++) begin
       for (int b = 0; b < 4; b++) begin
         source[4*c + b] = 8'd0;
-        for (int e = 0; e < 8; e++) begin
+        for (int e = 0; e < SLOTS; e++) begin
           source[4*c + b] = source[4*c + b] | (slot[c][e] ? entries[e][8*(4*c + b) +: 8] : 8'd0);
         end
-        if (incoming_open && (slot[c] & incoming_select) != 8'd0) begin
+        if (incoming_open && (slot[c] & incoming_select) != '0) begin
           source[4*c + b] = incoming[8*(4*c + b) +: 8];
         end
       end

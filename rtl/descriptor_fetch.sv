@@ -1,6 +1,9 @@
 // Descriptor fetch
 
-module descriptor_fetch (
+module descriptor_fetch #(
+  parameter int SLOTS = 12,
+  parameter int SLOT_BITS = $clog2(SLOTS)
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -11,11 +14,11 @@ module descriptor_fetch (
   input  logic [7:0]   header_template,
   input  logic [6:0]   header_session,
   input  logic [63:0]  header_ts,
-  input  logic [3:0]   header_base,
+  input  logic [SLOT_BITS:0] header_base,
   input  logic         header_last,
 
   // beat at the scan pointer
-  output logic [3:0]   scan_ptr,
+  output logic [SLOT_BITS:0] scan_ptr,
   input  logic         scan_valid,
   input  logic [7:0]   scan_code,
   input  logic         scan_last,
@@ -59,7 +62,7 @@ module descriptor_fetch (
   output logic         row_valid,
   output logic [127:0] row_word,
   output logic [2:0]   row_kind,
-  output logic [3:0]   row_slot,
+  output logic [SLOT_BITS:0] row_slot,
   output logic         row_last_root,
   output logic [3:0]   row_beats,
   output logic         row_grouped,
@@ -76,6 +79,14 @@ module descriptor_fetch (
 
   localparam int ROWS_HELD = 4;
 
+  // Step a queue pointer, a slot index and a wrap bit, on to the next slot
+  function automatic logic [SLOT_BITS:0] next_slot(input logic [SLOT_BITS:0] pointer);
+    if (pointer[SLOT_BITS-1:0] == SLOT_BITS'(SLOTS - 1)) begin
+      return {~pointer[SLOT_BITS], SLOT_BITS'(0)};
+    end
+    return pointer + (SLOT_BITS + 1)'(1);
+  endfunction
+
   typedef enum logic [1:0] {
     STATE_IDLE,
     STATE_RECORD,
@@ -85,7 +96,7 @@ module descriptor_fetch (
 
   typedef struct packed {
     logic [2:0] kind;
-    logic [3:0] slot;
+    logic [SLOT_BITS:0] slot;
     logic       last_root;
     logic [3:0] beats;
     logic       grouped;
@@ -94,14 +105,14 @@ module descriptor_fetch (
   } token_t;
 
   state_t      state_q;
-  logic [3:0]  base_q;
+  logic [SLOT_BITS:0] base_q;
   logic [3:0]  rows_q;
   logic [3:0]  beats_q;
   logic [3:0]  groups_q;
   // the last root row read
   logic [6:0]  row_addr_q;
   logic [3:0]  rows_issued_q;
-  logic [3:0]  scan_ptr_q;
+  logic [SLOT_BITS:0] scan_ptr_q;
   logic [3:0]  scan_index_q;
   logic        root_ended_q;
   logic [1:0]  pending_q;
@@ -207,7 +218,9 @@ module descriptor_fetch (
             token.kind = KIND_END;
           end
         end
-        if (root_ended_q && !rows_left) begin
+        // end the record in the cycle that takes its last root beat and row, so that the next can start
+        if ((root_ended_q || (scan_valid && in_root && scan_last))
+            && (!rows_left || (can_issue && rows_issued_q + 4'd1 == rows_q))) begin
           record_over = 1'b1;
         end
       end
@@ -246,7 +259,7 @@ module descriptor_fetch (
       started_q <= start_message;
       if (start) begin
         // a message scans its header beat at once
-        scan_ptr_q    <= header_base + {3'b0, start_message};
+        scan_ptr_q    <= start_message ? next_slot(header_base) : header_base;
         scan_index_q  <= {3'b0, start_message};
         root_ended_q  <= start_message && header_last;
         rows_issued_q <= 4'd1;
@@ -259,7 +272,7 @@ module descriptor_fetch (
         end
       end else begin
         if (scan_step) begin
-          scan_ptr_q <= scan_ptr_q + 4'd1;
+          scan_ptr_q <= next_slot(scan_ptr_q);
           if (scan_index_q != 4'hF) begin
             scan_index_q <= scan_index_q + 4'd1;
           end

@@ -25,31 +25,37 @@ module encode_lane (
 );
 
   // Queue
+  localparam int QUEUE_SLOTS = 12;
+  localparam int SLOT_BITS = $clog2(QUEUE_SLOTS);
+
   logic                 header_valid;
   logic                 header_pop;
   logic [7:0]           header_template;
   logic [6:0]           header_session;
   logic [63:0]          header_ts;
-  logic [3:0]           header_base;
+  logic [SLOT_BITS:0]   header_base;
   logic                 header_last;
-  logic [3:0]           scan_ptr;
+  logic [SLOT_BITS:0]   scan_ptr;
   logic                 scan_valid;
   logic [255:0]         scan_data;
   logic                 scan_last;
-  logic [3:0]           write_ptr;
-  logic [7:0]           slot_last;
-  logic [3:0]           release_base;
+  logic [SLOT_BITS:0]   write_ptr;
+  logic [QUEUE_SLOTS-1:0] slot_last;
+  logic [SLOT_BITS:0]   release_base;
   logic [3:0]           release_beats;
   logic [3:0]           release_root_count;
-  logic [7:0][255:0]    entries;
+  logic [QUEUE_SLOTS-1:0][255:0] entries;
   logic                 incoming_write;
-  logic [2:0]           incoming_slot;
-  logic [7:0]           incoming_select;
+  logic [SLOT_BITS-1:0] incoming_slot;
+  logic [QUEUE_SLOTS-1:0] incoming_select;
   logic                 incoming_last;
   logic                 incoming_open;
+  logic                 release_valid;
   logic [3:0]           release_count;
 
-  lane_queue u_queue (
+  lane_queue #(
+    .SLOTS (QUEUE_SLOTS)
+  ) u_queue (
     .clk                (core_clk),
     .rst_n              (core_rst_n),
     .scan_en            (scan_en),
@@ -82,6 +88,7 @@ module encode_lane (
     .incoming_select    (incoming_select),
     .incoming_last      (incoming_last),
     .incoming_open      (incoming_open),
+    .release_valid      (release_valid),
     .release_count      (release_count)
   );
 
@@ -191,7 +198,7 @@ module encode_lane (
   logic         row_valid;
   logic [127:0] row_word;
   logic [2:0]   row_kind;
-  logic [3:0]   row_slot;
+  logic [SLOT_BITS:0] row_slot;
   logic         row_last_root;
   logic [3:0]   row_beats;
   logic         row_grouped;
@@ -199,7 +206,9 @@ module encode_lane (
   logic [2:0]   row_group;
   logic         row_take;
 
-  descriptor_fetch u_fetch (
+  descriptor_fetch #(
+    .SLOTS (QUEUE_SLOTS)
+  ) u_fetch (
     .clk               (core_clk),
     .rst_n             (core_rst_n),
     .scan_en           (scan_en),
@@ -269,8 +278,8 @@ module encode_lane (
   // Select
   logic                  stall;
   logic                  pass_item;
-  logic [7:0][7:0]       slot_first;
-  logic [7:0][7:0]       slot_second;
+  logic [7:0][QUEUE_SLOTS-1:0] slot_first;
+  logic [7:0][QUEUE_SLOTS-1:0] slot_second;
   logic                  missing_first;
   logic                  missing_second;
   logic [31:0][4:0]      offset_first;
@@ -284,7 +293,9 @@ module encode_lane (
   logic [31:0][2:0]      pass_mode;
   logic [31:0][4:0]      pass_offset;
 
-  select u_select (
+  select #(
+    .SLOTS (QUEUE_SLOTS)
+  ) u_select (
     .clk                (core_clk),
     .rst_n              (core_rst_n),
     .scan_en            (scan_en),
@@ -307,6 +318,7 @@ module encode_lane (
     .release_base       (release_base),
     .release_beats      (release_beats),
     .release_root_count (release_root_count),
+    .release_valid      (release_valid),
     .release_count      (release_count),
     .pass_item          (pass_item),
     .slot_first         (slot_first),
@@ -330,7 +342,9 @@ module encode_lane (
   logic [31:0][7:0] first_bytes;
   logic [31:0][7:0] second_bytes;
 
-  byte_crossbar u_first (
+  byte_crossbar #(
+    .SLOTS (QUEUE_SLOTS)
+  ) u_first (
     .clk             (core_clk),
     .scan_en         (scan_en),
     .load_first      (pass_item),
@@ -345,7 +359,9 @@ module encode_lane (
     .bytes_out       (first_bytes)
   );
 
-  byte_crossbar u_second (
+  byte_crossbar #(
+    .SLOTS (QUEUE_SLOTS)
+  ) u_second (
     .clk             (core_clk),
     .scan_en         (scan_en),
     .load_first      (pass_item),

@@ -1,6 +1,9 @@
 // Byte select (L4)
 
-module select (
+module select #(
+  parameter int SLOTS = 12,
+  parameter int SLOT_BITS = $clog2(SLOTS)
+) (
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic                    scan_en,
@@ -10,7 +13,7 @@ module select (
   input  logic                    row_valid,
   input  logic [127:0]            row_word,
   input  logic [2:0]              row_kind,
-  input  logic [3:0]              row_slot,
+  input  logic [SLOT_BITS:0]      row_slot,
   input  logic                    row_last_root,
   input  logic [3:0]              row_beats,
   input  logic                    row_grouped,
@@ -19,20 +22,21 @@ module select (
   output logic                    row_take,
 
   // queue slots, and the beat being written
-  input  logic [3:0]              write_ptr,
-  input  logic [7:0]              slot_last,
+  input  logic [SLOT_BITS:0]      write_ptr,
+  input  logic [SLOTS-1:0]        slot_last,
   input  logic                    incoming_write,
-  input  logic [2:0]              incoming_slot,
+  input  logic [SLOT_BITS-1:0]    incoming_slot,
   input  logic                    incoming_last,
-  output logic [3:0]              release_base,
+  output logic [SLOT_BITS:0]      release_base,
   output logic [3:0]              release_beats,
   input  logic [3:0]              release_root_count,
+  output logic                    release_valid,
   output logic [3:0]              release_count,
 
   // pass to L5
   output logic                    pass_item,
-  output logic [7:0][7:0]         slot_first,
-  output logic [7:0][7:0]         slot_second,
+  output logic [7:0][SLOTS-1:0]   slot_first,
+  output logic [7:0][SLOTS-1:0]   slot_second,
   output logic                    missing_first,
   output logic                    missing_second,
   output logic [31:0][4:0]        offset_first,
@@ -57,32 +61,45 @@ module select (
   localparam logic [2:0] MODE_SEQUENCE  = 3'd3;
   localparam logic [2:0] MODE_TIMESTAMP = 3'd4;
 
+  // Count the slots from a record's base slot to a slot, in queue order
+  function automatic logic [SLOT_BITS-1:0] slots_from(input logic [SLOT_BITS-1:0] base,
+                                                      input logic [SLOT_BITS-1:0] slot);
+    logic [SLOT_BITS:0] steps;
+    steps = {1'b0, slot} - {1'b0, base};
+    if (slot < base) begin
+      steps = steps + (SLOT_BITS + 1)'(SLOTS);
+    end
+    return SLOT_BITS'(steps);
+  endfunction
+
   // Turn a mask over the record's beats into one over queue slots
-  function automatic logic [7:0] to_slots(input logic [7:0] beats, input logic [2:0] base);
-    for (int slot = 0; slot < 8; slot++) begin
-      to_slots[slot] = beats[3'(3'(slot) - base)];
+  function automatic logic [SLOTS-1:0] to_slots(input logic [7:0] beats, input logic [SLOT_BITS-1:0] base);
+    logic [SLOT_BITS-1:0] beat;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      beat = slots_from(base, SLOT_BITS'(slot));
+      to_slots[slot] = {1'b0, beat} < (SLOT_BITS + 1)'(8) && beats[3'(beat)];
     end
   endfunction
 
   logic        held_q;
   logic [2:0]  kind_q;
-  logic [3:0]  slot_q;
-  logic [3:0]  base_q;
+  logic [SLOT_BITS:0] slot_q;
+  logic [SLOT_BITS:0] base_q;
   logic        release_root_q;
   logic        release_one_q;
-  logic [3:0]  release_base_q;
+  logic [SLOT_BITS:0] release_base_q;
   logic [3:0]  release_beats_q;
   logic        last_root_q;
   logic [3:0]  beats_q;
   logic        grouped_q;
   logic        last_q;
   logic        copies_q;
-  logic [7:0]  need_q;
-  logic [7:0]  before_high_q;
-  logic [7:0]  before_low_q;
-  logic [7:0]  root_q;
-  logic [7:0]  root_last_q;
-  logic [7:0]  root_before_q;
+  logic [SLOTS-1:0] need_q;
+  logic [SLOTS-1:0] before_high_q;
+  logic [SLOTS-1:0] before_low_q;
+  logic [SLOTS-1:0] root_q;
+  logic [SLOTS-1:0] root_last_q;
+  logic [SLOTS-1:0] root_before_q;
   logic        load;
   logic        pass;
   logic        beats_in;
@@ -186,33 +203,35 @@ module select (
     logic root_ended;
   } arrival_t;
 
-  function automatic arrival_t arrival(input logic [7:0] valid, input logic [7:0] last);
-    logic [7:0] ended;
+  function automatic arrival_t arrival(input logic [SLOTS-1:0] valid, input logic [SLOTS-1:0] last);
+    logic [SLOTS-1:0] ended;
     ended                     = valid & last;
-    arrival.missing_low       = (ended & before_low_q) != 8'd0;
-    arrival.missing_high      = (ended & before_high_q) != 8'd0;
-    arrival.ready             = !copies_q || (valid & need_q) != 8'd0 || arrival.missing_high;
-    arrival.root_known        = (valid & root_last_q) != 8'd0 || (ended & root_before_q) != 8'd0;
-    arrival.root_ended        = (ended & root_q) != 8'd0;
+    arrival.missing_low       = (ended & before_low_q) != '0;
+    arrival.missing_high      = (ended & before_high_q) != '0;
+    arrival.ready             = !copies_q || (valid & need_q) != '0 || arrival.missing_high;
+    arrival.root_known        = (valid & root_last_q) != '0 || (ended & root_before_q) != '0;
+    arrival.root_ended        = (ended & root_q) != '0;
   endfunction
 
   // Mark the slots written since the record's first beat, from a copy of the base kept for this
-  logic [7:0] slot_valid;
-  logic [3:0] written;
-  logic [7:0] incoming;
-  arrival_t   arrival_without;
-  arrival_t   arrival_with;
-  arrival_t   status;
-
-  assign written = write_ptr - base_q;
+  logic [SLOTS-1:0]   slot_valid;
+  logic [SLOT_BITS:0] written;
+  logic [SLOTS-1:0]   incoming;
+  arrival_t           arrival_without;
+  arrival_t           arrival_with;
+  arrival_t           status;
 
   always_comb begin
-    for (int slot = 0; slot < 8; slot++) begin
-      slot_valid[slot] = {1'b0, 3'(3'(slot) - base_q[2:0])} < written;
+    written = {1'b0, write_ptr[SLOT_BITS-1:0]} - {1'b0, base_q[SLOT_BITS-1:0]};
+    if (write_ptr[SLOT_BITS] != base_q[SLOT_BITS]) begin
+      written = written + (SLOT_BITS + 1)'(SLOTS);
+    end
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      slot_valid[slot] = {1'b0, slots_from(base_q[SLOT_BITS-1:0], SLOT_BITS'(slot))} < written;
     end
   end
 
-  assign incoming        = 8'(1) << incoming_slot;
+  assign incoming        = SLOTS'(1) << incoming_slot;
   // Evaluate in always_comb, which also wakes on the registers that the function reads
   always_comb begin
     arrival_without = arrival(slot_valid, slot_last);
@@ -244,6 +263,7 @@ module select (
 
   assign release_base  = release_base_q;
   assign release_beats = release_beats_q;
+  assign release_valid = release_root_q || release_one_q;
   assign release_count = release_root_q ? release_root_count : {3'b0, release_one_q};
 
   assign missing_first  = kind_q == KIND_ROOT && status.missing_low;
@@ -268,13 +288,14 @@ module select (
     .gated_clk   (stage_clk)
   );
 
-  logic [7:0] root_beats;
-  logic [7:0] first_slot;
-  logic [7:0] second_slot;
+  logic [7:0]       root_beats;
+  logic [SLOTS-1:0] first_slot;
+  logic [SLOTS-1:0] second_slot;
 
   assign root_beats  = 8'((1 << row_beats) - 1);
-  assign first_slot  = row_kind == KIND_ROOT ? to_slots(lowest, row_slot[2:0]) : 8'(1) << row_slot[2:0];
-  assign second_slot = to_slots(highest, row_slot[2:0]);
+  assign first_slot  = row_kind == KIND_ROOT ? to_slots(lowest, row_slot[SLOT_BITS-1:0])
+                                             : SLOTS'(1) << row_slot[SLOT_BITS-1:0];
+  assign second_slot = to_slots(highest, row_slot[SLOT_BITS-1:0]);
 
   always_ff @(posedge stage_clk) begin
     kind_q         <= row_kind;
@@ -286,11 +307,11 @@ module select (
     last_q         <= row_last;
     copies_q       <= copies;
     need_q         <= second_slot;
-    before_high_q  <= to_slots(below_high, row_slot[2:0]);
-    before_low_q   <= to_slots(below_low, row_slot[2:0]);
-    root_q         <= to_slots(root_beats, row_slot[2:0]);
-    root_last_q    <= to_slots(root_beats & ~(root_beats >> 1), row_slot[2:0]);
-    root_before_q  <= to_slots(root_beats >> 1, row_slot[2:0]);
+    before_high_q  <= to_slots(below_high, row_slot[SLOT_BITS-1:0]);
+    before_low_q   <= to_slots(below_low, row_slot[SLOT_BITS-1:0]);
+    root_q         <= to_slots(root_beats, row_slot[SLOT_BITS-1:0]);
+    root_last_q    <= to_slots(root_beats & ~(root_beats >> 1), row_slot[SLOT_BITS-1:0]);
+    root_before_q  <= to_slots(root_beats >> 1, row_slot[SLOT_BITS-1:0]);
     item_kind      <= row_kind[1:0];
     item_index     <= index;
     item_last_root <= row_last_root;
