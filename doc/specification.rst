@@ -275,8 +275,9 @@ Stage     Unit              Work
 ========  ================  =====================================================
 I1        ingress           port register, header decode, steering by session;
                             a two-beat skid holds beats whose lane is full
-L1        lane queue        eight beats of flops; a record's root beats stay
-                            until its last row has passed
+L1        lane queue        twelve beats of flops; a record's root beats stay
+                            until its last row has passed, and their slots
+                            take new beats at the next edge
 L2        directory         template lookup, session table read, first row
                             address into the descriptor store
 L3        descriptor store  one row a cycle, read data registered at once
@@ -350,9 +351,34 @@ is read at edge ``g + 1``, the item is in L8 from edge ``g + 7``, and
 group_path takes it at edge ``g + 8``. The lane handles one group beat a
 cycle, so back-to-back group beats keep these edges.
 
-Two lanes share one beat a cycle, so a lane receives a four-beat record
-every eight cycles and makes at most four passes for it. A lane then
-writes one 128-byte message every 8 cycles.
+A lane takes records of every legal template at one beat a cycle, so one
+lane alone writes one 128-byte message every 8 cycles (``B = 8``), and two
+lanes that share the stream each receive a four-beat record every 8 cycles.
+L4 passes one row a cycle, and a record has no more root rows than root
+beats (rule 1). The fetch returns to idle in the cycle that scans the last
+root beat and issues the last root row, so it starts the next record at the
+edge that writes its header into the queue. The queue depth then sets the
+rate.
+
+Root beat ``s`` is written into the queue at edge ``a(s) + 1`` and keeps its
+slot until the last row passes at ``p_(Nr-1)``, its last read by L5. The
+slot takes a new beat at the next edge. Select registers the release, so
+the queue counts a slot released at the last edge as free while its full
+flag still shows the old count. With the beats on consecutive edges, the
+pass formula and rule 6 give ``p_(Nr-1) <= a(0) + B + 4``, or
+``a(0) + B + Nr - 1`` with at most four root rows. The following beats are
+written from edge ``a(0) + B + 1``, one a cycle, so at most four of them
+wait beside the ``B`` held beats. The queue therefore holds at most
+``B + 4`` beats. Twelve slots are the least that never refuse a beat of a
+stream that sends one beat a cycle, and ``B = Nr = 8`` with row ``i`` on
+beat ``min(i + 4, 7)`` fills all twelve. If the queue freed a slot only
+after its head pointer moved, every slot would stay busy one cycle longer
+and 13 would be needed.
+
+The ingress skid stays empty while the queue takes every beat, so it adds
+nothing to this depth. It cannot make up for a refused beat either,
+because the port takes at most one beat a cycle, so every cycle in which
+the queue is full costs the stream a cycle.
 
 For a grouped message the offset allocator counts instances and entries as
 they are staged, at the edge that takes each item from L8. The same edge
