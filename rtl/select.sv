@@ -213,21 +213,26 @@ module select #(
     arrival.root_ended        = (ended & root_q) != '0;
   endfunction
 
-  // Mark the slots written since the record's first beat, from a copy of the base kept for this
+  // Mark the slots written since the record's first beat, from a copy of the base kept for this. A slot
+  // lies between the base and the write pointer, on either side of the wrap, so each test compares
+  // a pointer with a constant.
   logic [SLOTS-1:0]   slot_valid;
-  logic [SLOT_BITS:0] written;
   logic [SLOTS-1:0]   incoming;
   arrival_t           arrival_without;
   arrival_t           arrival_with;
   arrival_t           status;
 
   always_comb begin
-    written = {1'b0, write_ptr[SLOT_BITS-1:0]} - {1'b0, base_q[SLOT_BITS-1:0]};
-    if (write_ptr[SLOT_BITS] != base_q[SLOT_BITS]) begin
-      written = written + (SLOT_BITS + 1)'(SLOTS);
-    end
+    logic from_base;
+    logic below_write;
     for (int slot = 0; slot < SLOTS; slot++) begin
-      slot_valid[slot] = {1'b0, slots_from(base_q[SLOT_BITS-1:0], SLOT_BITS'(slot))} < written;
+      from_base   = SLOT_BITS'(slot) >= base_q[SLOT_BITS-1:0];
+      below_write = SLOT_BITS'(slot) < write_ptr[SLOT_BITS-1:0];
+      if (write_ptr[SLOT_BITS] == base_q[SLOT_BITS]) begin
+        slot_valid[slot] = from_base && below_write;
+      end else begin
+        slot_valid[slot] = from_base || below_write;
+      end
     end
   end
 
