@@ -63,8 +63,8 @@ set_input_delay {*}$core -min 0 $test_inputs
 set_input_delay {*}$mac -max 5000 -add_delay $test_inputs
 set_input_delay {*}$mac -min 0 -add_delay $test_inputs
 
-# Scan chains, each on one clock. The stitch numbers core_clk's chains first, and mac_clk's flops
-# (784 at the first synthesis) fill the last two, which keeps every chain under 800.
+# Scan chains, each on one clock. The stitch gives core_clk the first 40 chains and mac_clk's flops
+# (784) the last two, each chain at most 850 flops long.
 set mac_chain_count 2
 set chain_count [llength [get_ports {scan_in[*]}]]
 for {set chain 0} {$chain < $chain_count} {incr chain} {

@@ -783,7 +783,7 @@ registers' latency.
 
 Every flop is on a scan chain except the four reset synchronizer flops that
 the reset ports clear. The 42 chains (40 on ``core_clk``, 2 on ``mac_clk``)
-never mix the clocks and hold at most 800 flops each. The scan flops have only an inverted output, so
+never mix the clocks and hold at most 850 flops each. The scan flops have only an inverted output, so
 each chain inverts at every stage. Asynchronous-reset flops take a scan mux
 in front of their data input. ``scan_en`` is buffered as a tree. The chains
 are stitched by location after the first placement and ordered again once

@@ -46,28 +46,25 @@ foreach inst [$block getInsts] {
   dict lappend elements $clock [list $inst $scan_pin $x $y $first_stage]
 }
 
-# Share the chains among the clocks so that the longest chain is as short as it can be
+# Give each clock its fixed number of chains, which the shift constraints and the chip's test set assume
 set chain_count 0
 foreach bterm [$block getBTerms] {
   if {[regexp {^scan_in\[\d+\]$} [$bterm getName]]} {
     incr chain_count
   }
 }
-set shares {}
-dict for {clock list} $elements {
-  dict set shares $clock 1
-}
-for {set given [dict size $shares]} {$given < $chain_count} {incr given} {
-  set longest ""
-  set length 0.0
-  dict for {clock list} $elements {
-    set per_chain [expr {double([llength $list]) / [dict get $shares $clock]}]
-    if {$per_chain > $length} {
-      set longest $clock
-      set length $per_chain
-    }
+set shares $scan_chains_by_clock
+set given 0
+dict for {clock count} $shares {
+  if {![dict exists $elements $clock]} {
+    puts "scan: FAIL no scan flop on $clock"
+    exit 1
   }
-  dict incr shares $longest
+  incr given $count
+}
+if {$given != $chain_count || [dict size $shares] != [dict size $elements]} {
+  puts "scan: FAIL $given chains for the clocks [dict keys $shares], against $chain_count scan ports and clocks [dict keys $elements]"
+  exit 1
 }
 puts "scan: chains by clock $shares"
 

@@ -98,7 +98,8 @@ set ir_limit_pct 2.0
 
 # Scan
 set scan_clocks {core_clk mac_clk}
-set scan_max_length 800
+set scan_chains_by_clock {core_clk 40 mac_clk 2}
+set scan_max_length 850
 set scan_mux_cell AO22x1_ASAP7_75t_L
 set scan_inverter_cell INVx2_ASAP7_75t_L
 set scan_buffer_cell BUFx4_ASAP7_75t_L

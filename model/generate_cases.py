@@ -551,7 +551,8 @@ def latency_case():
     for number, template in enumerate(layouts):
         for lane in range(LANES):
             s.load(lane, 1 + number, template)
-    s.drain(settle=40)
+    # Wait out the directory checks, which a twelve-beat lane queue takes in well ahead of the lanes
+    s.drain(settle=60)
     s.note("ungrouped, one message at a time")
     for number, template in enumerate(layouts):
         for lane in range(LANES):
