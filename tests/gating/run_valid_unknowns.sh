@@ -1,7 +1,8 @@
 #!/bin/sh
 # Four-state testbench runs on the RTL and the synthesized netlist that count unknown directory valid bits
 #
-# Usage: SIM=simulator [VALID_NETLIST=netlist] [VALID_BUILD=folder] tests/gating/run_valid_unknowns.sh [test ...]
+# Usage: SIM=simulator [VALID_NETLIST=netlist] [VALID_BUILD=folder] [VALID_RTL_DIR=folder] [VALID_DESIGNS="rtl netlist"]
+#        tests/gating/run_valid_unknowns.sh [test ...]
 #
 # make valid-unknowns sets SIM.
 
@@ -10,6 +11,8 @@ sim=${SIM:?set SIM to the four-state simulator command}
 cd "$(dirname "$0")/../.."
 build=${VALID_BUILD:-build/gating/valid_unknowns}
 netlist=${VALID_NETLIST:-build/synth/order_encoder.v}
+rtl_dir=${VALID_RTL_DIR:-rtl}
+designs=${VALID_DESIGNS:-"rtl netlist"}
 kit_verilog=${KIT_VERILOG:-$FLOW_HOME/platforms/asap7/verilog/stdcell}
 tests=${*:-"templates resets reset_sweep"}
 mkdir -p $build
@@ -18,13 +21,13 @@ mkdir -p $build
 python3 -B tests/gating/make_valid_probe.py $build/rtl_probe.sv
 python3 -B tests/gating/make_valid_probe.py --netlist $netlist $build/netlist_probe.sv
 python3 -B scripts/cell_models.py --kit-verilog $kit_verilog --own models/*.sv --out $build/cells.v -- $netlist
-(ls rtl/*.sv models/*.sv; echo tb/order_encoder_tb.sv; echo $build/rtl_probe.sv) > $build/rtl.f
+(ls $rtl_dir/*.sv models/*.sv; echo tb/order_encoder_tb.sv; echo $build/rtl_probe.sv) > $build/rtl.f
 (echo $build/cells.v; echo $netlist; ls models/*.sv; echo tb/order_encoder_tb.sv; echo $build/netlist_probe.sv) \
   > $build/netlist.f
 
 # Run each test on both and require the bench's pass and no unknown valid bit
 failed=0
-for design in rtl netlist; do
+for design in $designs; do
   for test in $tests; do
     log=$build/$design.$test.log
     status=0
@@ -42,5 +45,5 @@ for design in rtl netlist; do
     fi
   done
 done
-echo "$(($(echo $tests | wc -w) * 2 - failed)) passed, $failed failed"
+echo "$(($(echo $tests | wc -w) * $(echo $designs | wc -w) - failed)) passed, $failed failed"
 [ $failed -eq 0 ]

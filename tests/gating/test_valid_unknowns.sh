@@ -1,5 +1,5 @@
 #!/bin/sh
-# Show that the valid bit probe fails on a netlist whose directory valid flops lost their reset
+# Show that the valid bit probe fails on RTL whose directory valid bits lost their reset
 #
 # Usage: SIM=simulator [VALID_NETLIST=netlist] tests/gating/test_valid_unknowns.sh
 
@@ -9,21 +9,22 @@ netlist=${VALID_NETLIST:-build/synth/order_encoder.v}
 build=build/gating/valid_mutant
 mkdir -p $build
 
-# Tie the reset of every valid flop high
-perl -0pe "s/(u_directory\.valid_q\[\d+\]\\\$\S*\s*\(\s*\.QN\([^)]*\),\s*\.CLK\([^)]*\),\s*\.D\([^)]*\),\s*\.RESETN\()[^)]*\)/\${1}1'b1)/g" \
-  $netlist > $build/order_encoder.v
-cut=$(grep -c "RESETN(1'b1)" $build/order_encoder.v || true)
-echo "valid flops without reset: $cut"
-if [ "$cut" -ne 128 ]; then
-  echo "expected 128 valid flops to cut"
+# Take the reset out of the directory valid bits in a copy of the RTL
+mkdir -p $build/rtl
+cp rtl/*.sv $build/rtl/
+perl -0pi -e 's/if \(!rst_n\) begin\s*valid_q\[t\] <= 1\x27b0;\s*end else if \(write_hit\)/if (write_hit)/' \
+  $build/rtl/template_directory.sv
+if cmp -s rtl/template_directory.sv $build/rtl/template_directory.sv; then
+  echo "found no valid bit reset to take out"
   exit 1
 fi
+echo "valid bits without reset in $build/rtl/template_directory.sv"
 
-# Run the probe on the cut netlist and expect a failure
-if VALID_NETLIST=$build/order_encoder.v VALID_BUILD=$build/run sh tests/gating/run_valid_unknowns.sh templates; then
-  echo "valid flops without reset not caught"
+# Run the probe on the cut RTL and expect a failure
+if VALID_RTL_DIR=$build/rtl VALID_DESIGNS=rtl VALID_BUILD=$build/run sh tests/gating/run_valid_unknowns.sh templates; then
+  echo "valid bits without reset not caught"
   echo "0 passed, 1 failed"
   exit 1
 fi
-echo "valid flops without reset caught"
+echo "valid bits without reset caught"
 echo "1 passed, 0 failed"
