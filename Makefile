@@ -489,7 +489,7 @@ test-equiv-placed: $(PLACED_NETLIST)
 # CI_JOBS steps run side by side, taken in the order of CI_STEPS as their inputs become ready, so the
 # early sign-off and the sign-off function checks, the two longest, come first.
 CI_STEPS := ci-function kit synth place ci-early test-equiv-placed test-layout-check equiv equiv-placed \
-	place-checks layout-check test-place-checks test model-test survivor-proofs
+	place-checks layout-check test-place-checks test model-test survivor-proofs reset-fanin probe-sim
 CI_JOBS ?= 4
 CI_STEP_DIR := $(CI_DIR)/steps
 
@@ -511,7 +511,7 @@ CI_TARGETS_place := place placed-netlist
 
 # Order of the steps that share build outputs: the kit copy, the netlist, then the placed layout
 ci-step-synth: ci-step-kit
-ci-step-equiv ci-step-place: ci-step-synth
+ci-step-equiv ci-step-place ci-step-reset-fanin: ci-step-synth
 ci-step-ci-early ci-step-place-checks ci-step-layout-check ci-step-equiv-placed ci-step-test-place-checks \
 	ci-step-test-layout-check ci-step-test-equiv-placed: ci-step-place
 
