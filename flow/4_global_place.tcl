@@ -11,7 +11,8 @@ global_placement -density $place_density
 # Hold each reset synchronizer beside its reset port
 # The placer pulls a synchronizer towards its loads, and core_clk's stood 230 um from the west pin, where
 # the wire cost the recovery check from core_rst_n about 120 ps. The synchronized reset has over 200 ps
-# to spare, so the flops are fixed in the rows next to the pin and its wire is the one that grows.
+# to spare, so the flops are fixed in the rows next to the pin and its wire is the one that grows. The
+# clocked reset's first flop takes the pin on its data input, and its bound leaves it about 80 ps of wire.
 set block [ord::get_db_block]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set next_offset [dict create core_rst_n [dbu 2.0] mac_rst_n [dbu 2.0]]
@@ -37,6 +38,9 @@ foreach inst [sort_by_name [$block getInsts]] {
     continue
   }
   set port [pin_source_port $inst RESETN]
+  if {$port ni {core_rst_n mac_rst_n}} {
+    set port [pin_source_port $inst D]
+  }
   if {$port ni {core_rst_n mac_rst_n}} {
     continue
   }
