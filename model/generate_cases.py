@@ -888,6 +888,27 @@ def resets_case():
         s.message(2, lane, 1, 8)
         traffic(s)
         s.drain()
+
+    # templates loaded before a core reset and not since, whose records the lanes must discard.
+    # Their rows and the session table outlive the reset, so a valid bit that the reset left set
+    # would encode them. The first record after each reset names one of them.
+    for mac in (False, True):
+        s.note(f"stale templates, {'both resets' if mac else 'core reset'}")
+        s.reset(core=True, mac=mac)
+        for lane in range(LANES):
+            assert s.message(2 + lane, lane, 0, 8 if lane == 0 else 1, items=[("open", 0), ("entry", 0)]
+                             if lane else ()) is None
+        reload(s, {1: templates[1]})
+        for lane in range(LANES):
+            assert s.message(1, lane, 0, 1) is not None
+            assert s.message(2, lane, 1, 8) is None
+            assert s.message(3, lane, 2, 1, items=[("open", 0)] + [("entry", 0)] * 3) is None
+            assert s.message(4, lane, 3, 2, items=[("open", 0), ("entry", 0), ("open", 1), ("entry", 1)]) is None
+            assert s.message(1, lane, 1, 1) is not None
+        s.drain()
+        reload(s, templates)
+        traffic(s, count=2)
+        s.drain()
     return s
 
 
