@@ -1,7 +1,7 @@
 #!/bin/sh
 # Testbench build and runs
 #
-# Usage: scripts/run_bench.sh [test ...]   (every run when none is named)
+# Usage: [BENCH_RTL=folder] scripts/run_bench.sh [test ...]   (every run when none is named)
 
 set -e
 cd "$(dirname "$0")/.."
@@ -14,7 +14,8 @@ python3 -B model/generate_cases.py
 
 # Build the bench against the RTL and the macro models
 mkdir -p $build
-ls rtl/*.sv models/*.sv > $build/design.f
+rtl=${BENCH_RTL:-.}
+ls $rtl/rtl/*.sv $rtl/models/*.sv > $build/design.f
 echo tb/order_encoder_tb.sv >> $build/design.f
 verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps --top-module order_encoder_tb \
   -f $build/design.f -Mdir $build/obj -o order_encoder_tb > $build/build.log 2>&1 || {
