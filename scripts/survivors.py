@@ -2,6 +2,7 @@
 """Surviving mutants: mutated RTL and their proofs"""
 
 import argparse
+import re
 import shutil
 import subprocess
 import sys
@@ -10,7 +11,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 
 # Each mutant as sign-off drew it: the file, the line, the text there and its replacement.
-# Sign-off mutates lane 1 alone; these copies mutate both lanes, which the lanes' independence makes
+# Sign-off mutates one lane; these copies mutate both lanes, which the lanes' independence makes
 # the stricter test.
 MUTANTS = {
     "value_byte": {
@@ -27,6 +28,13 @@ MUTANTS = {
         "new": "~(32'hffff_fffb << place_offset)",
         "what": "bit 2 of the end mask constant inverted",
     },
+    "valid_reset": {
+        "file": "rtl/template_directory.sv",
+        "line": 93,
+        "old": "|| !rst_n)",
+        "new": "|| rst_n)",
+        "what": "the reset term of the directory valid gate's enable inverted",
+    },
     "produce": {
         "file": "rtl/byte_aligner.sv",
         "line": 123,
@@ -34,17 +42,34 @@ MUTANTS = {
         "new": ".enable(1'b1)",
         "what": "the output registers' gate enable held true",
     },
+    # The condition keeps the change to the one synchronizer of this shape, the beat read pointer's
+    "beat_reset": {
+        "file": "rtl/sync_cell.sv",
+        "line": 21,
+        "old": "stage_q[i] <= '0;",
+        "new": "stage_q[i] <= WIDTH'(WIDTH == 8 && STAGES == 2 && i == 1);",
+        "what": "bit 0 of the beat read pointer synchronizer's second stage reset to 1",
+        "parent": "rtl/egress_write.sv",
+    },
 }
 
 PROOFS = [
     ("value_byte", "tests/formal/value_byte_offset.sby"),
     ("end_bytes", "tests/formal/aligner_end_bytes.sby"),
     ("produce", "tests/formal/aligner_produce.sby"),
+    ("beat_reset", "tests/formal/egress_write_beat_reset.sby"),
 ]
 
 
-def mutated_text(name, rename=None):
-    mutant = MUTANTS[name]
+def renamed(text, module, rename):
+    text, count = re.subn(rf"^module {module}\b", f"module {rename}", text, count=1, flags=re.MULTILINE)
+    if count != 1:
+        raise SystemExit(f"survivors: no module {module} to rename")
+    return text
+
+
+def mutated_text(name, rename=None, mutant=None):
+    mutant = mutant or MUTANTS[name]
     lines = (ROOT / mutant["file"]).read_text().splitlines(keepends=True)
     index = mutant["line"] - 1
     if lines[index].count(mutant["old"]) != 1:
@@ -52,9 +77,19 @@ def mutated_text(name, rename=None):
     lines[index] = lines[index].replace(mutant["old"], mutant["new"])
     text = "".join(lines)
     if rename:
-        module = Path(mutant["file"]).stem
-        text = text.replace(f"module {module} (", f"module {rename} (", 1)
+        text = renamed(text, Path(mutant["file"]).stem, rename)
     return text
+
+
+def parent_text(name, mutant):
+    # Copy the unit that holds the mutated cell, with every instance of the cell taken from the mutant
+    module = Path(mutant["file"]).stem
+    parent = Path(mutant["parent"]).stem
+    text = (ROOT / mutant["parent"]).read_text()
+    text, count = re.subn(rf"^(\s*){module}\b", rf"\g<1>{module}_{name}", text, flags=re.MULTILINE)
+    if count == 0:
+        raise SystemExit(f"survivors: {mutant['parent']} holds no instance of {module}")
+    return renamed(text, parent, f"{parent}_{name}")
 
 
 def write_rtl(name, out):
@@ -67,17 +102,19 @@ def write_rtl(name, out):
     print(f"survivors: {out} holds the RTL with {name} ({mutant['file']}:{mutant['line']}, {mutant['what']})")
 
 
-def prove(out, names, edits=()):
+def prove(out, names, edits=(), changes=None):
     out.mkdir(parents=True, exist_ok=True)
     failed = []
     for name, job in PROOFS:
         if names and name not in names:
             continue
 
-        # Put the mutated unit beside the job under its own module name
-        mutant = MUTANTS[name]
+        # Put the mutated unit, and the unit that holds it, beside the job under their own module names
+        mutant = dict(MUTANTS[name], **(changes or {}))
         module = Path(mutant["file"]).stem
-        (out / f"{module}_{name}.sv").write_text(mutated_text(name, rename=f"{module}_{name}"))
+        (out / f"{module}_{name}.sv").write_text(mutated_text(name, rename=f"{module}_{name}", mutant=mutant))
+        if "parent" in mutant:
+            (out / f"{Path(mutant['parent']).stem}_{name}.sv").write_text(parent_text(name, mutant))
 
         # Resolve the job's files: the RTL from the checkout, the mutated unit from this folder
         text = (ROOT / job).read_text()
