@@ -152,10 +152,11 @@ def main():
     rtl.add_argument("--out", required=True, type=Path)
     proofs = commands.add_parser("prove", help="prove that no port shows the mutants")
     proofs.add_argument("--out", required=True, type=Path)
-    proofs.add_argument("names", nargs="*", help=f"mutants to prove, of {', '.join(MUTANTS)}; all when none")
+    proven = [name for name, _ in PROOFS]
+    proofs.add_argument("names", nargs="*", help=f"mutants to prove, of {', '.join(proven)}; all when none")
     args = parser.parse_args()
-    if args.command == "prove" and set(args.names) - set(MUTANTS):
-        parser.error(f"unknown mutant: {' '.join(sorted(set(args.names) - set(MUTANTS)))}")
+    if args.command == "prove" and set(args.names) - set(proven):
+        parser.error(f"no proof for: {' '.join(sorted(set(args.names) - set(proven)))}")
 
     if args.command == "rtl":
         write_rtl(args.mutant, args.out.resolve())
