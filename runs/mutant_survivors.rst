@@ -62,6 +62,22 @@ Survivors
        is high (k-induction). Outputs that differ while ``beat_valid`` is
        low are reached.
 
+   * - 24
+     - ``rtl/sync_cell.sv`` line 21: bit 0 of the reset value of the
+       second stage of ``u_beat_read_sync`` in ``rtl/egress_write.sv``
+       set (the beat read pointer seen as 1 in reset).
+     - The stale value reaches only ``beat_read_q``, then ``free_q``, and
+       each holds it for one cycle, so it is gone four edges after the
+       reset ends. The write side takes nothing before ``write_up_q``
+       rises, at the fifth edge at the earliest, because the
+       acknowledgement passes its own four stages, which the reset
+       cleared too. ``wr_ready`` is therefore low while ``free_q`` is
+       wrong.
+     - ``egress_write_beat_reset``: the write side against its mutated
+       copy from any state, every output compared in every cycle
+       (k-induction, smtbmc with z3). A state in which ``free_q`` differs
+       is reached.
+
 Runs
 ----
 
@@ -115,3 +131,54 @@ with 29 of 30 caught and one proved equivalent in all logic, and 20 of 20
 caught in control logic with one proved equivalent. Mutant 3 was the only
 survivor. The two aligner mutants were not drawn, and six of the drawn
 mutants changed a clock gate's enable or clock, all of them caught.
+
+Release 1.2
+-----------
+
+On the sources of release 1.2 the mutant check left two survivors beside
+mutant 3.
+
+Mutant 90 inverted ``!rst_n`` in the enable of the directory valid gate
+(``rtl/template_directory.sv`` line 93). The gate then stays shut in a core
+reset, so every entry keeps its valid bit, while the specification says that
+each entry is invalid after reset and a record that names an invalid entry is
+discarded. Every reset in the bench was followed by a full reload, so it
+never sent a record for a template loaded only before the reset. The resets
+case now does that after a core reset alone and after both resets. The first
+record after each reset names such a template, and records for all three
+stale templates follow on each lane beside a reloaded one. The mutant
+encodes the first of them with the rows and session table that outlive the
+reset::
+
+    BENCH FAIL [7554291] core cycle 7554: lane 0 message 118 beat 0 mismatch
+
+Mutant 24 is unseen at the ports and is proved so (table above). The proof
+test swaps in the same reset change on the acknowledgement synchronizer's
+last stage, which opens the write side early. That proof fails at step 1
+on the copies' control state, and a copy of the job that keeps only the
+output comparisons fails on ``core_up`` at step 3.
+
+=============================  ==========================  ===================
+RTL                            Bench runs, Verilator       Proof
+=============================  ==========================  ===================
+as written                     11 passed, 0 failed
+mutant 90 (``valid_reset``)    10 passed, 1 failed         none, caught
+                               (resets)
+mutant 24 (``beat_reset``)     11 passed, 0 failed         pass, k-induction
+=============================  ==========================  ===================
+
+``signoff run signoff/order_encoder.toml --only mutants -j 4`` with the
+new resets case gave::
+
+    PASS  mutants      2 of 2 items passed, 470 s
+    all      93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent, 1 set aside)
+    control  100 % (at least 70), 20 of 20 caught (1 others proved equivalent, 1 set aside)
+
+Mutant 90 is caught by the resets run there. Mutants 3 and 24 still
+survive, because sign-off does not decide them on the whole block, and they
+stay on record as proved unseen.
+
+The four-state simulator (``make bench-sim``) fails the resets run on
+mutant 90 both from reset and from a random start, and passes it on the RTL
+as written. Its random run from reset still fails the egress read
+assertion ``hold_while_stalled``, as before this change.
