@@ -525,8 +525,11 @@ None of the findings below is a change of function.
        0). Release 1.1 gives the same on the random run both ways. In
        Verilator the same runs pass with the assertions on (top miter).
      - low
-     - Open, and not from this change. The valid bit probe uses runs that
-       pass from reset.
+     - Not from this change. The assertion compares unwritten, unknown
+       bytes beyond ``eg_tkeep`` with ``==``, and the random start drew a
+       reset synchronizer's output as 0, so no edge cleared registers
+       behind closed gates (README, open items). The lanes now clear at
+       clock edges, and the runs from a random start pass.
      - ``make bench-sim BENCH_TESTS=random``
    * - 5
      - The README, the integration notes and finding 7 above still give
