@@ -26,6 +26,9 @@ BEAT_GROUP_LATENCY = 0x08
 # A measured last beat carries its expected latency, exact unless this bit makes it a bound
 LATENCY_AT_MOST = 0x100
 
+# A record shorter than its root part is illegal input, outside the latency bound and its figure
+LATENCY_ILLEGAL = 0x200
+
 READY_LOW = 0
 READY_HIGH = 1
 READY_RANDOM = 2

@@ -7,7 +7,8 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from cases import (GROUP_HEADER_CYCLES, BEAT_GROUP_LATENCY, BEAT_UNGROUPED_LATENCY, LANES, LATENCY_AT_MOST, OP_WINDOW,
+from cases import (GROUP_HEADER_CYCLES, BEAT_GROUP_LATENCY, BEAT_UNGROUPED_LATENCY, LANES, LATENCY_AT_MOST,
+                   LATENCY_ILLEGAL, OP_WINDOW,
                    READY_HIGH, READY_LOW, READY_MOSTLY, READY_RANDOM, READY_UNTIL, Scenario, Template, latest_source,
                    random_template, worst_root, write_latency)
 from order_encoder import Descriptor, Entry, copy, sequence, timestamp
@@ -607,7 +608,7 @@ def short_records_case():
             if beats == template.entry.root_beats:
                 latency = LATENCY_AT_MOST | LATENCY_BOUND
             else:
-                latency = nr + 8 - beats
+                latency = (nr + 8 - beats) | LATENCY_ILLEGAL
             s.message(1, lane, beats % 2, beats, measure=BEAT_UNGROUPED_LATENCY, latency=latency)
             s.drain(settle=20)
     return s

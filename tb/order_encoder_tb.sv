@@ -32,6 +32,9 @@ module order_encoder_tb;
   // A measured latency is exact unless this bit of its expected value makes it a bound
   localparam int LATENCY_AT_MOST = 8;
 
+  // A record shorter than its root part is illegal input, checked at its stated edge but left out of the figure
+  localparam int LATENCY_ILLEGAL = 9;
+
   localparam int EXPECT_LAST = 0;
   localparam int EXPECT_FIRST = 1;
   localparam int EXPECT_OPTIONAL = 2;
@@ -716,12 +719,14 @@ module order_encoder_tb;
     cycles = ($realtime - accept_time[lane][message % MEASURED]) / core_period - 1.0;
     if (accept_kind[lane][message % MEASURED][0]) begin
       cycles = cycles - crossing_cycles;
-      ungrouped_count++;
-      if (cycles > worst_ungrouped) begin
-        worst_ungrouped = cycles;
-      end
-      if (accept_items[lane][message % MEASURED] <= 4 && cycles > worst_short) begin
-        worst_short = cycles;
+      if (!accept_expected[lane][message % MEASURED][LATENCY_ILLEGAL]) begin
+        ungrouped_count++;
+        if (cycles > worst_ungrouped) begin
+          worst_ungrouped = cycles;
+        end
+        if (accept_items[lane][message % MEASURED] <= 4 && cycles > worst_short) begin
+          worst_short = cycles;
+        end
       end
 
       $display("bench: lane %0d message %0d ungrouped latency %0.2f cycles (%0d beats)", lane, message, cycles,
