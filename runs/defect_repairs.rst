@@ -129,3 +129,98 @@ keep-out gives the mend (M1 to M4 open over the corner, an L-shaped
 footprint on the ``OVERLAP`` layer, M5 to M7 obstructed where the block's
 straps and wires cross) and the hand-off test's abstract cases, 2 of 5
 before and 5 of 5 after.
+
+Synthesis
+---------
+
+=========================  ==============  ==============
+Netlist                    Ninth sign-off  Defect repairs
+=========================  ==============  ==============
+Cells                      114,642         121,466
+Cell area                  18,185.9 um2    19,411.5 um2
+Flops                      31,105          33,706
+Clock gates                290             300
+Starting utilization       46.40%          48.48%
+=========================  ==============  ==============
+
+Most of the growth is the lane queues' four more slots a lane (2,048
+flops and their wider slot multiplexers). The outline stays frozen, and the
+starting utilization stays within the floorplan check's 48.5%.
+
+Layout
+------
+
+The first layout of the repaired design (run 20, ``make gds THREADS=4`` at
+``c47a632``) met every clock path but missed setup by 72.5 ps at the tree
+stage, and by 15.2 ps after the ECO, on one path: from ``core_rst_n`` into
+the data input of the clocked reset's first flop. The reset's bound of one
+``core_clk`` period, counted with the port's 500 ps input delay from the
+registers' mean clock arrival, leaves about 80 ps from the pin to that
+flop, and the placer had pulled the flop towards the flops after it. The
+first global placement already fixes every reset synchronizer flop whose
+reset pin the port drives in the rows beside the pin; it now fixes a flop
+whose data input the port drives as well (``flow/4_global_place.tcl``).
+
+Run 21 (``make gds THREADS=4`` at ``707638f``) then closed at the tree
+stage with +54.2 ps of setup at SS and +10.0 ps of hold at FF, routed
+without overflow or router markers, and ended the ECO at +58.9 ps and
++9.7 ps (final DEF sha256 ``122f1fef``). A fresh clone of ``8f71444`` with
+an empty ``build/`` rebuilt the same final DEF.
+
+The scan stitch first shared the chains out by clock length, which with
+the new core flops gave 41 chains to ``core_clk`` and one to ``mac_clk``,
+while the shift constraints and the chip's test set assume 40 and 2. The
+stitch now gives each clock its fixed count, with at most 850 flops a
+chain (longest 823).
+
+Tenth sign-off
+--------------
+
+``make signoff THREADS=4 SIGNOFF_JOBS=6`` at ``707638f`` on run 21's
+layout, in about three hours (``runs/excerpts/tenth_signoff.rst``)::
+
+    goals        fail
+        fail bench_max_ungrouped_latency_cycles: 15 (at most 9)
+        fail power_mw: 163.76 (at most 163)
+        fail cell_area_um2: 23818 (at most 23400)
+    record       fail
+        fail setup_slack_ns: 0.061226, recorded as 0.11786 (within 0.02)
+    verdict FAIL
+
+Every other check passed (28). The ungrouped latency figure counted the
+short records, which the bench now leaves out of it (``522f735``); sign-off's
+design and bench checks at that commit read 9 cycles. The record check
+compares with the ninth sign-off's figures, from which the design has moved
+on purpose. The power and area goals, and the hold census's bounds below,
+stand listed in ``signoff/pending``.
+
+============================================  ==============  ==============
+Figure                                        Ninth sign-off  Tenth sign-off
+============================================  ==============  ==============
+Setup at SS, ``core_clk`` (timing report)     +117.9 ps       +61.1 ps
+Hold at FF                                    +6.9 ps         +7.7 ps
+Power on the workload at TT                   161.26 mW       163.76 mW
+Final cells                                   132,709         140,700
+Cell area                                     22,259.5 um2    23,818.1 um2
+Hold buffers                                  3,988           6,166
+Worst slew of any pin at SS                   0.209 ns        0.228 ns
+Clock tree pin slew at SS                     50.2 ps         50.4 ps
+Flops behind a clock gate                     91.9%           92.5%
+Static IR drop                                0.40%           0.40%
+Wire length                                   1,307,448 um    1,405,220 um
+Coverage, lines and branches                  99.8%, 99.7%    99.8%, 99.7%
+============================================  ==============  ==============
+
+The own checks in the same command: scan shift passed on 42 chains of
+33,702 flops, the unknown-output check on the RTL, synthesized and final
+netlists, the floorplan checks, the clock tree check (12 of 12, worst 50.4
+ps at SS), the timing report (``runs/excerpts/tenth_signoff_timing_by_clock.rst``)
+and the clock gating report (2 of 2). The hold census failed two of its
+five checks: 6,166 hold buffers against its bound of 6,000, and one delay
+cell outside hold repair (``rebuffer9405``, an HB2xp67 named by a repair
+step, whose step was not found). Its other checks passed: 140,700 final
+cells against 142,000 and a worst slew of 0.228 ns at SS (the clocked
+reset's last flop, on its scan enable pin) against 0.25 ns.
+
+Not run: the release run and the hand-off views of this layout, and any
+recovery of power, area or hold buffers on it.

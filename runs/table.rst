@@ -20,7 +20,11 @@ with the same final DEF and gave SIGNOFF PASS with the release bars. Runs 18
 and 19 take release 1.2's hold and area recovery onto the same outline (run
 record Hold and area recovery). Run 19's layout is the one of the ninth
 sign-off, and its area is sign-off's utilization; run 18's is the hold
-census's cell area with the macros and the taps of the tree stage.
+census's cell area with the macros and the taps of the tree stage. Runs 20
+and 21 take the defect repairs onto the same outline (run record Defect
+repairs); run 20 placed the clocked reset's first flop away from its pin,
+and run 21's layout is the one of the tenth sign-off. Their global route
+column says only that the router reported no overflow.
 
 ====== ==============  ===========  ======  ========  ============  =======  =======  =================================
 Run    Stage reached   Setup (SS)   TNS     Hold      Global route  Markers  Area     Record
@@ -57,4 +61,6 @@ Run    Stage reached   Setup (SS)   TNS     Hold      Global route  Markers  Are
 17 ECO GDS             +79.8 ps     0       +10.4 ps  140           0        52.1%    Release 1.1
 18 ECO GDS             +99.7 ps     0       +6.4 ps   106           0        50.1%    Hold and area recovery, without the scan order
 19 ECO GDS             +112.3 ps    0       +11.0 ps  90            0        49.5%    Hold and area recovery, Ninth sign-off
+20 ECO GDS             -15.2 ps     -15     +10.3 ps  no overflow   0        n/a      Defect repairs, reset pin path
+21 ECO GDS             +58.9 ps     0       +9.7 ps   no overflow   0        51.9%    Defect repairs, Tenth sign-off
 ====== ==============  ===========  ======  ========  ============  =======  =======  =================================
