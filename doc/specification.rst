@@ -696,15 +696,16 @@ Size
 ----
 
 The block holds 22 macros (11 a lane). The requirements estimate about
-48,000 instances beside them, and synthesis measures far more, about 130,000
-cells with 31,000 flops. The first synthesis of the complete RTL gave
-138,471 cells with 31,497 flops, of which 30,711 are on ``core_clk``. Later
-netlists count 114,642 (ninth sign-off) to about 127,000 cells, and each
-sign-off record gives the count of its netlist. Most flops hold data:
-per lane the template directory (2,816), the group path (2,530), the lane
-queue (2,404), the assembly stage (1,626) and the two crossbars (2,690). The
-cell area is about 19,300 um2, and each flop grows by 0.073 um2 when it is
-swapped for its scan twin.
+48,000 instances beside them, and synthesis measures far more. The first
+synthesis of the complete RTL gave 138,471 cells with 31,497 flops, of which
+30,711 are on ``core_clk``. Later netlists count 114,642 cells (ninth
+sign-off) and 121,466 cells with 33,706 flops (tenth sign-off, with the
+twelve-slot lane queues), and each sign-off record gives the count of its
+netlist. Most flops hold data: per lane the template directory (2,881), the
+lane queue (3,453), the group path (2,547), the assembly stage (1,622) and
+the two crossbars (2,690). The cell area of the tenth sign-off's netlist is
+19,411 um2, and each flop grows by 0.073 um2 when it is swapped for its scan
+twin.
 
 Floorplan and clocking
 ----------------------
