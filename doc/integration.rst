@@ -486,26 +486,25 @@ being written.
 Scan
 ----
 
-Every flop except the four reset synchronizer flops is on a scan chain, and
-no chain mixes the clocks. The chains are numbered from west to east, every
-``core_clk`` chain ahead of the ``mac_clk`` chains. The figures are from the
-stitch of the layout of commit ``fb08fdb``, which the eighth sign-off built
-from an empty build (final DEF sha256 ``b65ab42c``); release 1.0's layout
-had the same chain lengths.
+Every flop except the four reset synchronizer flops that the reset ports
+clear is on a scan chain, and no chain mixes the clocks. The chains are
+numbered from west to east, every ``core_clk`` chain ahead of the
+``mac_clk`` chains. The figures are from the stitch of the layout of commit
+``707638f``, which the tenth sign-off judged (final DEF sha256
+``122f1fef``).
 
 ========  ========  ==================================  ======
 Chains    Clock     Flops a chain                       Flops
 ========  ========  ==================================  ======
-0 to 39   core_clk  758 (757 in chains 0, 13 and 26)    30,317
+0 to 39   core_clk  823 (822 in chains 0 and 20)        32,918
 40, 41    mac_clk   392                                 784
 ========  ========  ==================================  ======
 
 To shift, hold ``scan_en`` and ``test_mode`` at 1 and run both clocks at
-100 MHz. A full load takes 758 shift cycles. The reset ports may take any
+100 MHz. A full load takes 823 shift cycles. The reset ports may take any
 value while ``test_mode`` is 1. The scan flops have only an inverted output,
 so each bit is inverted once at every flop. A chain of even length returns
-the bit that entered it, and the three chains of 757 flops return it
-inverted. Each ``scan_out`` is the chain's last flop gated by ``scan_en``,
+the bit that entered it, and the chains of 823 flops return it inverted. Each ``scan_out`` is the chain's last flop gated by ``scan_en``,
 so it is low whenever ``scan_en`` is low. ``scan_en`` reaches the flops and
 the clock gates through a buffer tree, and every clock gate passes the clock
 while it is high.
