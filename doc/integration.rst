@@ -536,8 +536,8 @@ buffer, against 12,915 in release 1.1's order, and ``make scan-sim``
 shifted all 42 chains in the new order on a netlist written from that
 stage.
 
-In the eighth sign-off, ``make scan-sim`` shifted all 42 chains (31,101
-flops) through on the final netlist of the layout of commit ``fb08fdb``, in
+In the tenth sign-off, ``make scan-sim`` shifted all 42 chains (33,702
+flops) through on the final netlist of the layout of commit ``707638f``, in
 the simulator, and checked each chain's length and order against the file.
 Capture was not simulated and no pattern set or fault coverage exists. No
 mode times a change of ``scan_en`` or ``test_mode``, because each mode holds
