@@ -182,26 +182,29 @@ Power
 
 Sign-off puts the block's power on its workload (the sign-off bench's
 ``workload`` run, both clocks at their periods, functional mode) at TT at
-162.5 mW (eighth sign-off, layout of commit ``fb08fdb``). Release 1.0 drew
-175.8 mW on the same workload; clock gating took 13.3 mW off the standard
-cells. By group, from ``make clock-gating`` on sign-off's power of every
-instance:
+163.76 mW (tenth sign-off, layout of commit ``707638f``). Release 1.1 drew
+162.5 mW and release 1.0 175.8 mW on the same workload. By group, from
+``make clock-gating`` on sign-off's power of every instance:
 
 =============================================  ========  ==========
 Group                                          Cells     mW at TT
 =============================================  ========  ==========
-macros, from their Liberty                     22        84.43
+macros, from their Liberty                     22        84.41
 macros, the stated figures that sign-off adds  22        52.00
-flops with no clock gate above them            2,513     3.50
-flops behind a clock gate                      28,592    6.74
-clock tree buffers                             2,642     6.46
-logic                                          96,267    4.62
-repair buffers                                 8,321     3.21
-hold buffers                                   12,469    0.86
-port buffers                                   945       0.56
-clock gates                                    288       0.14
-total (each macro once)                        152,059   162.51
+flops with no clock gate above them            2,524     3.61
+flops behind a clock gate                      31,182    7.51
+clock tree buffers                             2,212     6.99
+logic                                          89,378    5.14
+repair buffers                                 8,401     3.24
+hold buffers                                   5,800     0.26
+port buffers                                   903       0.45
+clock gates                                    300       0.15
+total (each macro once)                        140,722   163.76
 =============================================  ========  ==========
+
+The hold buffer group counts the hold repair's delay cells (5,800). The
+366 buffers that drive a loaded net behind them fall under logic here, and
+the hold census counts both (6,166).
 
 The macros' 136.4 mW are estimates: their typical Liberty power plus a
 stated figure per macro (3 mW for each ``fakeram_256x64``, 2 mW for each
@@ -268,8 +271,8 @@ netlist, keep the block's own bounds on the crossing paths (the
 than a clock group, which would remove them.
 
 Each clock has one tree built from LVT buffers, with wires on M5 to M7, and
-its clock gates are ``ICGx3_ASAP7_75t_L`` cells (288 on the final layout,
-280 on ``core_clk`` and 8 on ``mac_clk``).
+its clock gates are ``ICGx3_ASAP7_75t_L`` cells (300 on the final layout,
+292 on ``core_clk`` and 8 on ``mac_clk``).
 The clock-pin slew limit is 60 ps at every corner in both modes, stated in
 each mode's constraints as ``set_max_transition -clock_path``, and the tree
 is built to 50 ps to leave room for routing and extraction. Every input, the
