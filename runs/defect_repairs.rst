@@ -222,5 +222,18 @@ step, whose step was not found). Its other checks passed: 140,700 final
 cells against 142,000 and a worst slew of 0.228 ns at SS (the clocked
 reset's last flop, on its scan enable pin) against 0.25 ns.
 
-Not run: the release run and the hand-off views of this layout, and any
-recovery of power, area or hold buffers on it.
+Hand-off
+--------
+
+``make handoff handoff-test THREADS=4`` in the same build (``707638f``, the
+tenth sign-off's parasitics) wrote every view. The abstract step gave::
+
+    handoff: wrote order_encoder.lef, M1 M2 M3 M4 M5 M6 M7 closed inside a 1.0 um ring with 1636 shapes in it, M1 M2 M3 M4 open over the 25.0 um keep-out, footprint without it
+
+The read-back of the six constraints files passed 6 of 6, with ``core_clk``
+setup at SS +61.095 ps and hold at FF +7.757 ps, as the timing report gives,
+and the hand-off test passed 11 of 11 cases, the five abstract cases among
+them.
+
+Not run: a release run of this design, and any recovery of power, area or
+hold buffers on its layout.
