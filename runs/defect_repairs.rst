@@ -222,6 +222,12 @@ step, whose step was not found). Its other checks passed: 140,700 final
 cells against 142,000 and a worst slew of 0.228 ns at SS (the clocked
 reset's last flop, on its scan enable pin) against 0.25 ns.
 
+``make signoff-record THREADS=4 SIGNOFF_JOBS=6`` in a fresh clone of
+``8f71444`` with an empty ``build/`` rebuilt the same final DEF (sha256
+``122f1fef``), gave SIGNOFF FAIL with 28 checks passed and the same three
+goals failed, and wrote its 18 figures, equal to the tenth sign-off's, to
+``runs/signoff.csv``.
+
 Hand-off
 --------
 

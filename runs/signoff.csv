@@ -1,19 +1,19 @@
 name,figure,value
-order_encoder,bench_cycles,1502
+order_encoder,bench_cycles,1491
 order_encoder,bench_group_header_latency_cycles,5
 order_encoder,bench_lane_cycles_per_message,8
 order_encoder,bench_ungrouped_latency_cycles,9
-order_encoder,cell_area_um2,22259.5
+order_encoder,cell_area_um2,23818.1
 order_encoder,core_area_um2,65505
 order_encoder,die_area_um2,66631.3
 order_encoder,die_aspect_ratio,1.4
-order_encoder,excepted_endpoints,284
+order_encoder,excepted_endpoints,288
 order_encoder,exceptions,14
-order_encoder,hold_slack_ns,0.006926
+order_encoder,hold_slack_ns,0.007725
 order_encoder,max_delays_ns,12.28
 order_encoder,period_ns,1
-order_encoder,power_mw,161.261
-order_encoder,setup_slack_ns,0.11786
-order_encoder,synth_cells,114642
-order_encoder,timed_endpoints,129366
-order_encoder,wire_length_um,1.30745e+06
+order_encoder,power_mw,163.759
+order_encoder,setup_slack_ns,0.061226
+order_encoder,synth_cells,121466
+order_encoder,timed_endpoints,140737
+order_encoder,wire_length_um,1.40522e+06
