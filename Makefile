@@ -195,7 +195,8 @@ equiv-placed: $(PLACED_NETLIST) $(NETLIST)
 	$(EQUIV_PLACED_RUN)
 
 # ---------------------------------------------------------------------------
-# Testbench in the simulator, each run once from reset and once from a random start state of the design.
+# Testbench in the four-state simulator, each run once from reset and once from a random start state of the
+# design. A run passes when it ends in BENCH PASS with no failed assertion, unknown bytes included.
 # BENCH_TESTS picks the runs, BENCH_PLUSARGS adds plusargs to each (+ungrouped_bound=9, say) and SIM_SEED sets
 # the start. The sign-off bench runs in Verilator (scripts/run_bench.sh), and both read the same cases in tests/cases.
 # ---------------------------------------------------------------------------
@@ -489,7 +490,7 @@ test-equiv-placed: $(PLACED_NETLIST)
 # CI_JOBS steps run side by side, taken in the order of CI_STEPS as their inputs become ready, so the
 # early sign-off and the sign-off function checks, the two longest, come first.
 CI_STEPS := ci-function kit synth place ci-early test-equiv-placed test-layout-check equiv equiv-placed \
-	place-checks layout-check test-place-checks test model-test survivor-proofs reset-fanin probe-sim
+	place-checks layout-check test-place-checks test model-test survivor-proofs reset-fanin probe-sim bench-sim
 CI_JOBS ?= 4
 CI_STEP_DIR := $(CI_DIR)/steps
 

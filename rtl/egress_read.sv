@@ -263,9 +263,11 @@ module egress_read (
   /* verilator lint_on SYNCASYNCNET */
 
   // Output stream rules
+  // A stalled beat holds every bit. The bytes of a last beat above its eg_tkeep may never have been written,
+  // so they compare with === and an unknown byte must stay unknown.
   hold_while_stalled: assert property (@(posedge clk)
     ($past(mac_up_q) && mac_up_q && $past(eg_tvalid && !eg_tready)) !== 1'b1
-    || (eg_tvalid && eg_tdata == $past(eg_tdata) && eg_tkeep == $past(eg_tkeep) && eg_tlast == $past(eg_tlast)));
+    || (eg_tvalid && eg_tdata === $past(eg_tdata) && eg_tkeep === $past(eg_tkeep) && eg_tlast === $past(eg_tlast)));
 
   whole_message: assert property (@(posedge clk)
     ($past(mac_up_q) && mac_up_q && $past(eg_tvalid && eg_tready && !eg_tlast)) !== 1'b1 || eg_tvalid);
