@@ -154,10 +154,8 @@ module order_encoder_tb;
   int     accept_expected [LANES][MEASURED];
   logic [1:0] accept_kind [LANES][MEASURED];
   real    worst_ungrouped;
-  real    worst_group;
   real    worst_short;
   int     ungrouped_count;
-  int     group_count;
   int     ungrouped_bound;
   int     window_count;
   int     window_first [WINDOWS];
@@ -228,10 +226,8 @@ module order_encoder_tb;
     core_release_edges = 0;
     pending_at = -1;
     worst_ungrouped = -1.0;
-    worst_group = -1.0;
     worst_short = -1.0;
     ungrouped_count = 0;
-    group_count = 0;
     window_count = 0;
     for (int l = 0; l < LANES; l++) begin
       received[l] = 0;
@@ -746,17 +742,15 @@ module order_encoder_tb;
                        message, cycles, accept_items[lane][message % MEASURED], ungrouped_bound));
       end
     end else begin
-      // Count back from publication at t + 10 + I + N to the header load at t + 5
+      // Publication of a grouped message at t + 10 + I + N, given as the edge of the drain's register load
+      // counted from t (t + 5 in the specification). The header writes are not visible at the ports, so the
+      // bench prints no figure for the group header bound.
       cycles = cycles - crossing_cycles - group_take_cycles - real'(10 + accept_items[lane][message % MEASURED]) + 5.0;
-      group_count++;
-      if (cycles > worst_group) begin
-        worst_group = cycles;
-      end
-      $display("bench: lane %0d message %0d group header latency %0.2f cycles (%0d items)", lane, message, cycles,
-               accept_items[lane][message % MEASURED]);
+      $display("bench: lane %0d message %0d published with its drain registers loaded at t + %0.2f (%0d items)", lane,
+               message, cycles, accept_items[lane][message % MEASURED]);
       if (!same_edge(cycles, accept_expected[lane][message % MEASURED])) begin
-        fail($sformatf("lane %0d message %0d: group header latency %0.2f cycles, the specification gives %0d", lane,
-                       message, cycles, accept_expected[lane][message % MEASURED]));
+        fail($sformatf("lane %0d message %0d: published with its drain registers loaded at t + %0.2f, the specification gives t + %0d",
+                       lane, message, cycles, accept_expected[lane][message % MEASURED]));
       end
     end
     accept_kind[lane][message % MEASURED] = 2'b00;
@@ -830,9 +824,6 @@ module order_encoder_tb;
     if (ungrouped_count > 0) begin
       $display("bench: worst ungrouped latency for records of at most 4 beats %0d cycles", int'(worst_short));
       $display("FIGURE ungrouped_latency_cycles %0d", int'(worst_ungrouped));
-    end
-    if (group_count > 0) begin
-      $display("FIGURE group_header_latency_cycles %0d", int'(worst_group));
     end
     if (failed) begin
       $display("BENCH FAIL: %0d errors", errors);
