@@ -435,10 +435,14 @@ Resets
 ------
 
 Each clock domain has its own active-low reset, ``core_rst_n`` and
-``mac_rst_n``. A reset acts at once when asserted and is released through a
-two-flop synchronizer of its own domain, so the domain leaves reset at the
-second edge of its clock after the port rises. While ``test_mode`` is 1 both
-synchronized resets are held released.
+``mac_rst_n``. ``mac_rst_n`` acts at once when asserted and is released
+through a two-flop synchronizer, so the ``mac_clk`` logic leaves reset at
+the second ``mac_clk`` edge after the port rises. ``core_rst_n`` acts at
+once only on ``cmd_tready`` and the handshake flags ``core_up`` and
+``core_ack``; the rest of the core logic clears at the fourth ``core_clk``
+edge after the port falls and leaves reset at the third ``core_clk`` edge
+after it rises. While ``test_mode`` is 1 both synchronized resets are held
+released.
 
 You must follow these rules:
 
@@ -468,8 +472,8 @@ command inputs,        ignored while ``cmd_tready`` is     ignored while ``cmd_t
 ``eg_tvalid``          high through a started message to   low during the reset, then low
                        its end, then low until a new       until a new message is published
                        message is published
-``eg_tdata``           as ``eg_tvalid``                    holds its last value, undefined
-                                                           after power-up
+``eg_tdata``           as ``eg_tvalid``                    undefined during the reset and
+                                                           until the next message
 ``eg_tkeep``,          as ``eg_tvalid``                    low during the reset
 ``eg_tlast``
 ``eg_tready``          takes the started message           no effect during the reset

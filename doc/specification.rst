@@ -577,9 +577,10 @@ registered once more after conversion to binary. Each acknowledgement thus
 has one stage more than the slowest pointer that it vouches for, so the
 other side sees a cleared pointer no later than the acknowledgement.
 
-The core side of a lane writes and publishes only while ``core_up`` is high
-and ``core_ack`` is low, and its ``lane_enable`` output is exactly that
-condition. The ``mac_clk`` side starts a message only while ``mac_up`` is
+The core side of a lane writes and publishes only while its own copies of
+``core_up`` and ``core_ack``, which a core reset changes at the fourth
+``core_clk`` edge, are high and low, and its ``lane_enable`` output is
+exactly that condition. The ``mac_clk`` side starts a message only while ``mac_up`` is
 high, ``mac_ack`` is low and it sees ``core_up`` high.
 
 Reset of core_clk alone
@@ -605,7 +606,7 @@ Reset of core_clk alone
    ``mac_ack``.
 
 Messages published but not started are lost, as are the records in the
-lanes. With an idle egress the lane opens about 9 core cycles after the port
+lanes. A lost message can have consumed its sequence number. With an idle egress the lane opens about 9 core cycles after the port
 is released. Otherwise it waits until the started message's last beat has
 been read from the buffer (up to two beats can still wait on the port).
 
@@ -636,8 +637,9 @@ is released.
 Both resets
 ~~~~~~~~~~~
 
-Both sides clear at once and each starts with its acknowledgement set, so
-both handshakes complete without waiting for traffic. The lane opens about
+The ``mac_clk`` side clears at once and the core side at the fourth
+``core_clk`` edge, and each starts with its acknowledgement set, so both
+handshakes complete without waiting for traffic. The lane opens about
 14 core cycles after the later release. The resets can overlap in any way,
 and either can be asserted again while a handshake is in progress.
 
@@ -685,8 +687,8 @@ command inputs              ignored while ``cmd_tready``    ignored while ``cmd_
 ``eg_tvalid``               high through a started message  low during the reset, then low
                             to its end, then low until a    until a new message is
                             new message is published        published
-``eg_tdata``                as ``eg_tvalid``                holds its last value, undefined
-                                                            after power-up
+``eg_tdata``                as ``eg_tvalid``                undefined during the reset and
+                                                            until the next message
 ``eg_tkeep``, ``eg_tlast``  as ``eg_tvalid``                low during the reset
 ``eg_tready``               takes the started message       no effect during the reset
 ``scan_out``                low                             low
