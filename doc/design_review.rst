@@ -525,12 +525,13 @@ None of the findings below is a change of function.
        0). Release 1.1 gives the same on the random run both ways. In
        Verilator the same runs pass with the assertions on (top miter).
      - low
-     - Not from this change. The assertion compares unwritten, unknown
-       bytes beyond ``eg_tkeep`` with ``==``, and the random start drew a
-       reset synchronizer's output as 0, so no edge cleared registers
-       behind closed gates (README, open items). The lanes now clear at
-       clock edges, and the runs from a random start pass.
-     - ``make bench-sim BENCH_TESTS=random``
+     - Not from this change. The assertion compared unwritten, unknown
+       bytes beyond ``eg_tkeep`` with ``==``; it now compares the held beat
+       with ``===``. The random start drew a reset synchronizer's output
+       as 0, so no edge cleared registers behind closed gates; the lanes
+       now clear at clock edges.
+     - ``make bench-sim`` (in CI): every run passes from reset and from a
+       random start with no failed assertion
    * - 5
      - The README, the integration notes and finding 7 above still give
        288 gates and the field hold muxes of release 1.1.
