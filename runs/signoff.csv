@@ -1,6 +1,5 @@
 name,figure,value
 order_encoder,bench_cycles,1491
-order_encoder,bench_group_header_latency_cycles,5
 order_encoder,bench_lane_cycles_per_message,8
 order_encoder,bench_ungrouped_latency_cycles,9
 order_encoder,cell_area_um2,23818.1

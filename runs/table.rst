@@ -63,4 +63,5 @@ Run    Stage reached   Setup (SS)   TNS     Hold      Global route  Markers  Are
 19 ECO GDS             +112.3 ps    0       +11.0 ps  90            0        49.5%    Hold and area recovery, Ninth sign-off
 20 ECO GDS             -15.2 ps     -15     +10.3 ps  no overflow   0        n/a      Defect repairs, reset pin path
 21 ECO GDS             +58.9 ps     0       +9.7 ps   no overflow   0        51.9%    Defect repairs, Tenth sign-off
+21 ECO GDS             +58.9 ps     0       +9.7 ps   no overflow   0        51.9%    Eleventh sign-off, empty build
 ====== ==============  ===========  ======  ========  ============  =======  =======  =================================
