@@ -125,3 +125,10 @@ against 6,000, and the delay cell ``rebuffer9405`` outside hold repair.
 
 CI at ``5d6b1d6`` from a fresh clone with an empty home folder passed all
 18 steps, ``bench-sim`` among them, in 11.9 minutes while this sign-off ran.
+
+``make handoff handoff-test THREADS=4`` in the same clone after the run built
+every hand-off view on this sign-off's parasitics. Each Liberty view (SS,
+TT, FF), constraints file (both modes at each corner) and the abstract LEF is
+byte-identical to the one built on the tenth sign-off's parasitics at
+``707638f``. The constraints read back 6 of 6 (``core_clk`` setup at SS
++61.1 ps, hold at FF +7.8 ps) and the hand-off test passed 11 of 11 cases.
